@@ -1,0 +1,7 @@
+# =============================================================================
+# conftest.py : puts the model folder on the import path
+# =============================================================================
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))

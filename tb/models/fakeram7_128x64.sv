@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeram7_128x64.sv : node SRAM simulation model
+// ============================================================================
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [128];
+
+  // An unknown address or write enable on an access spoils the whole array,
+  // as the macro's own model does.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^addr_in === 1'bx) || (^we_in === 1'bx)) begin
+        for (int word = 0; word < 128; word++) begin
+          mem[word] <= 'x;
+        end
+      end
+      else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

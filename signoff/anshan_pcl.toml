@@ -1,0 +1,70 @@
+# =============================================================================
+# anshan_pcl.toml : sign-off configuration of the top level
+# =============================================================================
+include = "signoff/anshan_pcl.limits.toml"
+design  = "designs/anshan_pcl.json"
+
+[files]
+synth = "build/anshan_pcl/1_synth.v"
+def   = "build/anshan_pcl/15_final.def"
+gds   = "build/anshan_pcl/15_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/anshan_pcl.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/anshan_pcl.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Hardened partition and memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "pcl_search"
+lef  = "build/pcl_search/abstract/pcl_search.lef"
+gds  = "build/pcl_search/15_final.gds"
+lib  = { slow = "build/pcl_search/abstract/pcl_search_ss.lib", typical = "build/pcl_search/abstract/pcl_search_tt.lib", fast = "build/pcl_search/abstract/pcl_search_ff.lib" }
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into 17 chains after synthesis"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "pin resets, captured by reset synchronizers and released on clock edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req", "u_command.ack", "u_west_reset.srst_n"]
+reason = "commit request, acknowledge and core-ready level of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.stage_*"]
+reason = "staged data and target held from before the request rises until the acknowledge"

@@ -92,18 +92,22 @@ keys are taken at one per two cycles on average.
 
 The slave takes an address phase when ahb_hsel, ahb_hready and ahb_htrans[1]
 are high, so NONSEQ and SEQ transfers are handled alike and IDLE and BUSY get
-the usual zero-wait OKAY. Responses are shown below.
+the usual zero-wait OKAY. The address phase is only registered, and it is
+decoded in a first data-phase cycle with ahb_hreadyout low, because the 600 ps
+input and output budgets leave too little of the 1250 ps cycle to decode from
+the bus and drive read data in the same cycle. Every transfer therefore has at
+least one wait state. Responses are shown below.
 
 =============================================  =====================================
 Transfer                                       Response
 =============================================  =====================================
-read of a mapped register                      OKAY, no wait states
-write of DATA0 to DATA11 or TARGET             OKAY, no wait states, or wait states
+read of a mapped register                      OKAY after one wait state
+write of DATA0 to DATA11 or TARGET             OKAY after one wait state, or more
                                                while the post-reset hold is active
 write of COMMIT                                wait states, then OKAY or ERROR
                                                (section 3.4)
-write of STATUS                                ERROR
-ahb_hsize other than 3'b010, ahb_haddr[1:0]    ERROR
+write of STATUS                                ERROR after one wait state
+ahb_hsize other than 3'b010, ahb_haddr[1:0]    ERROR after one wait state
 not zero, or address 0x3C and above
 =============================================  =====================================
 
@@ -188,8 +192,8 @@ Condition                                      Response              Write
 =============================================  ====================  ==============
 post-reset hold active                         wait states until it  as below
                                                ends
-core seen in reset when the commit starts      ERROR after one wait  not made
-                                               state
+core seen in reset when the commit starts      ERROR after two wait  not made
+                                               states
 acknowledge seen                               OKAY                  made
 core seen in reset while the commit waits      ERROR                 unknown
 =============================================  ====================  ==============
@@ -221,7 +225,8 @@ ends with the ERROR of cycles 2 and 3. Every transfer whose address phase is
 taken before the end of cycle 3 therefore gets a complete two-cycle ERROR and
 has no effect. STATUS bit 2 is then set until the synchronized acknowledge has
 been low for 128 consecutive fabric cycles. During this hold, reads are
-answered at once, while staging writes and commits wait and then complete.
+answered after their one wait state, while staging writes and commits wait
+and then complete.
 
 4 Requests that meet
 ====================
@@ -263,7 +268,7 @@ The last column names the testbench run that covers each case.
      - ``+test=core_reset``
    * - A commit while the core is in reset
      - A commit that starts while STATUS bit 0 reads 0 ends with ERROR after
-       one wait state and is not made. Staging writes and reads are answered
+       two wait states and is not made. Staging writes and reads are answered
        as usual, so a core held in reset never stalls the bus.
      - ``+test=core_held``
    * - A core reset while a commit waits

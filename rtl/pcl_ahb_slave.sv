@@ -220,9 +220,15 @@ module pcl_ahb_slave
             commit_error <= 1'b1;
           end
         end
+        // An address phase taken here came with another slave's ready, so
+        // its data phase needs a whole ERROR of its own: repeat this cycle.
         ERROR1: begin
-          state     <= ERROR2;
-          hreadyout <= 1'b1;
+          if (hsel && htrans[1] && hready) begin
+            state <= ERROR1;
+          end else begin
+            state     <= ERROR2;
+            hreadyout <= 1'b1;
+          end
         end
       endcase
     end

@@ -270,6 +270,8 @@ module anshan_pcl
     .west_r2_tree     (relay_tree[0])
   );
 
+  // The top field of a shifted vector is always empty, so it is tied here
+  // rather than taken from the neighbour's constant output.
   pcl_search u_part1 (
     .core_clk         (core_clk),
     .core_srst_n      (part_srst_n[1]),
@@ -281,8 +283,8 @@ module anshan_pcl
 
     .west_slot_valid  (slot_valid[1]),
     .west_slot_kind   (slot_kind[1]),
-    .west_slot_part   (slot_part[1]),
-    .west_slot_tree   (slot_tree[1]),
+    .west_slot_part   ({1'b0, slot_part[1][2:0]}),
+    .west_slot_tree   ({1'b0, slot_tree[1][2:0]}),
     .west_slot_tag    (slot_tag[1]),
     .west_slot_target (slot_target[1]),
     .west_slot_index  (slot_index[1]),
@@ -329,8 +331,8 @@ module anshan_pcl
 
     .west_slot_valid  (slot_valid[2]),
     .west_slot_kind   (slot_kind[2]),
-    .west_slot_part   (slot_part[2]),
-    .west_slot_tree   (slot_tree[2]),
+    .west_slot_part   ({1'b0, slot_part[2][2:0]}),
+    .west_slot_tree   ({1'b0, slot_tree[2][2:0]}),
     .west_slot_tag    (slot_tag[2]),
     .west_slot_target (slot_target[2]),
     .west_slot_index  (slot_index[2]),
@@ -377,8 +379,8 @@ module anshan_pcl
 
     .west_slot_valid  (slot_valid[3]),
     .west_slot_kind   (slot_kind[3]),
-    .west_slot_part   (slot_part[3]),
-    .west_slot_tree   (slot_tree[3]),
+    .west_slot_part   ({1'b0, slot_part[3][2:0]}),
+    .west_slot_tree   ({1'b0, slot_tree[3][2:0]}),
     .west_slot_tag    (slot_tag[3]),
     .west_slot_target (slot_target[3]),
     .west_slot_index  (slot_index[3]),

@@ -36,7 +36,7 @@ module pcl_east_end
 );
 
   // Edges counted from the dispatch edge of the slot
-  localparam int EDGE_SLOT   = PARTS + 1;
+  localparam int EDGE_SLOT   = PARTS + 2;
   localparam int EDGE_IN     = LP + PARTS + 1;
   localparam int EDGE_ACTION = EDGE_IN + 2;
   localparam int EDGE_SAMPLE = EDGE_IN + 3;
@@ -91,6 +91,11 @@ module pcl_east_end
   logic [HOLD_DEPTH-1:0]       held_sent;
 
   // Table writes
+  logic                        slot_valid_q;
+  logic [1:0]                  slot_kind_q;
+  logic [2:0]                  slot_target_q;
+  logic [12:0]                 slot_index_q;
+  logic [ACTION_W-1:0]         slot_data_q;
   logic                        write_capture;
   logic                        write_pending;
   logic [5:0]                  write_age;
@@ -278,9 +283,23 @@ module pcl_east_end
   // ---------------------------------------------------------------------------
   // Action and default writes
   // ---------------------------------------------------------------------------
-  assign write_capture = slot_valid
-                      && slot_kind == KIND_WRITE
-                      && (slot_target == TGT_ACTION || slot_target == TGT_DEFAULT);
+  // The slot arrives at the end of a whole partition pitch of wire, so it is
+  // registered before any decode. The write is still early for its stage.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      slot_valid_q <= 1'b0;
+    end else begin
+      slot_valid_q <= slot_valid;
+    end
+    slot_kind_q   <= slot_kind;
+    slot_target_q <= slot_target;
+    slot_index_q  <= slot_index;
+    slot_data_q   <= slot_data;
+  end
+
+  assign write_capture = slot_valid_q
+                      && slot_kind_q == KIND_WRITE
+                      && (slot_target_q == TGT_ACTION || slot_target_q == TGT_DEFAULT);
   assign write_fire    = write_pending && !write_default && write_age == 6'(EDGE_ACTION - 1);
   assign default_fire  = write_pending && write_default && write_age == 6'(EDGE_SAMPLE - 1);
 
@@ -303,9 +322,9 @@ module pcl_east_end
   // which is the reason for the hold exception on the banks' wd_in.
   always_ff @(posedge clk) begin
     if (write_capture) begin
-      write_default <= slot_target == TGT_DEFAULT;
-      write_index   <= slot_index;
-      write_data    <= slot_data;
+      write_default <= slot_target_q == TGT_DEFAULT;
+      write_index   <= slot_index_q;
+      write_data    <= slot_data_q;
     end
   end
 

@@ -1,0 +1,144 @@
+# =============================================================================
+# settings.tcl : top level layout settings by stage
+# =============================================================================
+
+set design_top    anshan_pcl
+set design_macros {fakeram7_2048x39}
+set partition     pcl_search
+set partitions    4
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+# The strip is a west region, four partitions with channels between them and
+# on both sides, and an east region. Its width follows from the partition
+# width read from the partition's LEF:
+#   70 + 10 + 4 x 286.524 + 3 x 9.972 + 10 + 110 = 1,376.1 um
+# The height is set by the blocks to the north and south: 1,018 rows of
+# 0.27 um, or 274.86 um, which leaves about 10 um above and below a
+# partition.
+set west_region    70.0
+set east_region   110.0
+set channel        10.0
+set die_rows     1018
+
+# Partition origins sit on a 0.144 um grid in x (M1 to M5 track pitches) and
+# a 2.16 um grid in y (rows and M4 tracks), so that their pins lie on the
+# top's tracks. The partition pitch is the largest on that grid that keeps
+# the channels within 10 um.
+set partition_grid_x 0.144
+set partition_grid_y 2.16
+
+# Rows stop this far from every partition and action bank.
+set partition_halo 2.0
+set bank_halo      2.0
+
+# -----------------------------------------------------------------------------
+# Action banks
+# -----------------------------------------------------------------------------
+# Two facing pairs across the east region, pins into each pair's channel,
+# centred in height. Bank b is found by the number in its instance name.
+set bank_channel  9.0
+set bank_gap      2.0
+set bank_pattern  {bank\D*(\d+)}
+
+# -----------------------------------------------------------------------------
+# Margins
+# -----------------------------------------------------------------------------
+# The strips north and south of the partitions hold clock and repeater cells
+# only, so global placement may fill them to this share.
+set margin_density 20
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set edge_pin_layer   M4
+set bottom_pin_layer M5
+set edge_pin_size    {0.240 0.024}
+set bottom_pin_size  {0.024 0.240}
+set pin_track_gap    4
+
+# South edge groups: west group from the west end, east group back from the
+# east end.
+set south_west_start  4.0
+set south_west_end   96.0
+set south_east_start 96.0
+set south_east_end    4.0
+
+# =============================================================================
+# Power grid
+# =============================================================================
+# The top's own rows take the partition's grid up to M6. M7 straps cross the
+# partitions' M6 supply pins, and M8 and M9 carry the supply from the bumps.
+set rail_width        0.018
+set strap_m5_width    0.120
+set strap_m5_spacing  0.072
+set strap_m5_pitch    5.400
+set strap_m5_offset   2.700
+set strap_m6_width    0.288
+set strap_m6_spacing  0.096
+set strap_m6_pitch    5.400
+set strap_m6_offset   2.700
+set strap_m7_width    0.544
+set strap_m7_spacing  4.856
+set strap_m7_pitch   10.800
+set strap_m7_offset   2.700
+set strap_m8_width    1.600
+set strap_m8_spacing  3.400
+set strap_m8_pitch   10.000
+set strap_m8_offset   2.500
+set strap_m9_width    1.600
+set strap_m9_spacing  3.400
+set strap_m9_pitch   10.000
+set strap_m9_offset   2.500
+set bank_m5_pitch     2.700
+
+# Cut pitches that keep the stacked vias within the deck's spacing.
+set cut_pitch_m6_m7   0.078
+set cut_pitch_m8_m9   0.114
+
+# -----------------------------------------------------------------------------
+# Bumps
+# -----------------------------------------------------------------------------
+# Flip-chip bumps at 50 um for each rail, VSS offset by half a pitch in both
+# directions. A bump is a 16 um pad, fed into the M9 straps that run under it.
+set bump_pitch   50.0
+set bump_size    16.0
+set bump_offset  25.0
+
+# =============================================================================
+# Taps
+# =============================================================================
+set tap_distance 25
+
+# =============================================================================
+# Scan
+# =============================================================================
+set core_chains     16
+set fabric_chain    16
+set scan_flop_map   {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+                     DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+                     DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+# Synchronizer flops stay plain and never end a chain.
+set scan_exclude    {*sync.stage* *u_sync.* *u_reset_sync.*}
+
+# =============================================================================
+# Placement
+# =============================================================================
+set place_first_density 0.60
+set place_density       0.60
+
+# The east region's own reset synchronizer and stretch registers are fixed
+# in a column this far into the east region from its south-west corner.
+set east_reset_cells {u_east_reset.*}
+set east_reset_spot  {4.0 4.0}
+
+# =============================================================================
+# Repair
+# =============================================================================
+set setup_margin       0.0
+set max_buffer_percent 20

@@ -1,0 +1,110 @@
+# =============================================================================
+# top.mk : top level synthesis and layout stages
+# =============================================================================
+
+TOP       := anshan_pcl
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_FLOW  := flow/$(TOP)
+
+.PHONY: anshan_pcl anshan_pcl_synth anshan_pcl_floorplan anshan_pcl_place \
+        anshan_pcl_pictures clean_anshan_pcl
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+# The partition enters as its abstract: LEF for the layout, one timing view a
+# corner. Synthesis reads every RTL file, and the partition's view takes the
+# place of its text.
+TOP_RTL      := $(PART_RTL)
+TOP_SDC      := constraints/$(TOP).func.sdc
+TOP_SDC_ALL  := $(TOP_SDC) constraints/$(TOP).common.sdc
+TOP_MACROS   := fakeram7_2048x39
+TOP_CORNERS  := ss
+
+TOP_PART_LEF    ?= $(PART_ABSTRACT)/$(PART).lef
+TOP_PART_LIB_SS ?= $(PART_ABSTRACT)/$(PART)_ss.lib
+TOP_PART_LIB_TT ?= $(PART_ABSTRACT)/$(PART)_tt.lib
+TOP_PART_LIB_FF ?= $(PART_ABSTRACT)/$(PART)_ff.lib
+TOP_PART_VIEWS  := $(TOP_PART_LEF) $(TOP_PART_LIB_SS) $(TOP_PART_LIB_TT) $(TOP_PART_LIB_FF)
+
+TOP_LAYOUT_COMMON := $(FLOW_COMMON)/platform.tcl $(FLOW_COMMON)/dont_use.tcl \
+                     $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/derates.tcl \
+                     $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl \
+                     $(TOP_SDC_ALL) $(TOP_PART_VIEWS)
+
+TOP_ENV = RESULTS=$(TOP_BUILD) REPORTS=$(TOP_BUILD)/reports CORNERS=$(TOP_CORNERS) \
+          NETLIST=$(TOP_BUILD)/1_synth.v SDC=$(TOP_SDC) PART_LEF=$(TOP_PART_LEF) \
+          PART_LIB_SS=$(TOP_PART_LIB_SS) PART_LIB_TT=$(TOP_PART_LIB_TT) \
+          PART_LIB_FF=$(TOP_PART_LIB_FF)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+$(TOP_BUILD)/1_synth.stamp: $(TOP_PART_LIB_SS) FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_COMMON) $(TOP_PART_LIB_SS),$(TOP_MACROS) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
+	@mkdir -p $(@D)/logs
+	@echo "synthesis: $(TOP)"
+	@start=$$(date +%s); \
+	 if ! SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_MACROS="$(TOP_MACROS)" \
+	     SYNTH_BLOCK_LIBS="$(TOP_PART_LIB_SS)" SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ \
+	     SYNTH_REPORTS=$(@D)/reports/synth SYNTH_STAGES=$(@D)/synth_stages \
+	     $(SYNTHESIZE) > $(@D)/logs/1_synth.log 2>&1; then \
+	     tail -20 $(@D)/logs/1_synth.log; exit 1; fi; \
+	 echo "1_synth $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
+
+anshan_pcl_synth: $(TOP_BUILD)/1_synth.v
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+# Each stage reads the database of the one before and saves NAME.odb and
+# NAME.def in the build folder.
+# Usage: $(call top_stage,NAME,SCRIPT,INPUT,OTHER_FILES)
+define top_stage
+$(TOP_BUILD)/$(1).stamp: $(3) $(TOP_PART_VIEWS) FORCE
+	$$(call content_stamp,$(3) $(2) $(4) $(TOP_LAYOUT_COMMON),$(THREADS) $(TOP_CORNERS) $(TOP_MACROS) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
+	$$(call run_layout,$(2),$(1),$$(TOP_ENV))
+endef
+
+$(eval $(call top_stage,2_floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/1_synth.v))
+$(eval $(call top_stage,3_tapcell,$(TOP_FLOW)/tapcell.tcl,$(TOP_BUILD)/2_floorplan.odb))
+$(eval $(call top_stage,4_pdn,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/3_tapcell.odb))
+$(eval $(call top_stage,5_scan_swap,$(TOP_FLOW)/scan_swap.tcl,$(TOP_BUILD)/4_pdn.odb))
+$(eval $(call top_stage,6_place_first,$(TOP_FLOW)/place_first.tcl,$(TOP_BUILD)/5_scan_swap.odb))
+$(eval $(call top_stage,7_scan_stitch,$(TOP_FLOW)/scan_stitch.tcl,$(TOP_BUILD)/6_place_first.odb))
+$(eval $(call top_stage,8_global_place,$(TOP_FLOW)/global_place.tcl,$(TOP_BUILD)/7_scan_stitch.odb))
+$(eval $(call top_stage,9_repair,$(TOP_FLOW)/repair.tcl,$(TOP_BUILD)/8_global_place.odb))
+$(eval $(call top_stage,10_detail_place,$(TOP_FLOW)/detail_place.tcl,$(TOP_BUILD)/9_repair.odb,$(TOP_FLOW)/report_paths.tcl))
+
+anshan_pcl_floorplan: $(TOP_BUILD)/4_pdn.odb
+anshan_pcl_place: $(TOP_BUILD)/10_detail_place.odb
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+# The picture reads the partition's LEF beside the kit's.
+TOP_PICTURES := $(TOP_BUILD)/pictures/2_floorplan.png $(TOP_BUILD)/pictures/10_detail_place.png
+
+$(TOP_BUILD)/pictures/%.stamp: $(TOP_BUILD)/%.odb FORCE
+	$(call content_stamp,$(TOP_BUILD)/$*.def $(TOP_FLOW)/picture.tcl $(FLOW_COMMON)/platform.tcl $(TOP_PART_LEF),$(TOP_MACROS))
+
+$(TOP_BUILD)/pictures/%.png: $(TOP_BUILD)/pictures/%.stamp
+	@echo "picture: $(TOP) $*"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/$*.def PICTURE=$@ \
+	 PICTURE_MACROS="$(TOP_MACROS)" PART_LEF=$(TOP_PART_LEF) \
+	 openroad -no_init -exit $(TOP_FLOW)/picture.tcl \
+	 > $(TOP_BUILD)/logs/picture_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_$*.log; exit 1; }
+
+anshan_pcl_pictures: $(TOP_PICTURES)
+
+# -----------------------------------------------------------------------------
+# Top targets
+# -----------------------------------------------------------------------------
+anshan_pcl: anshan_pcl_place anshan_pcl_pictures
+
+clean_anshan_pcl:
+	rm -rf $(TOP_BUILD)

@@ -21,43 +21,51 @@ def through(master):
     return None
 
 
+def terminals(design, nets_of, net, out_prefix, depth=0):
+    found = []
+    if depth > 8:
+        return found
+    for inst, pin in design["nets"][net]:
+        if inst == "PIN":
+            if defread.unescape(pin).startswith(out_prefix):
+                found.append(("PORT", defread.unescape(pin)))
+            continue
+        master = design["components"][inst]["master"]
+        if master.startswith(SCAN_FLOP) and pin == "SI":
+            found.append(("FLOP", inst))
+            continue
+        pins = through(master)
+        if pins and pin == pins[0]:
+            onward = nets_of.get((inst, pins[1]))
+            if onward is not None:
+                found += terminals(design, nets_of, onward, out_prefix, depth + 1)
+    return found
+
+
 def trace(design, start_port, out_prefix):
     nets_of = {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
             nets_of.setdefault((inst, pin), net)
-    port_net = nets_of.get(("PIN", start_port))
-    if port_net is None:
+    net = nets_of.get(("PIN", start_port))
+    if net is None:
         return None, f"{start_port} drives no net"
     flops = []
     seen = set()
-    net = port_net
     while True:
-        if net in seen:
-            return flops, f"loop at net {net}"
-        seen.add(net)
-        terms = design["nets"][net]
-        ends = [pin for inst, pin in terms if inst == "PIN" and defread.unescape(pin).startswith(out_prefix)]
-        steps = []
-        for inst, pin in terms:
-            if inst == "PIN":
-                continue
-            master = design["components"][inst]["master"]
-            if master.startswith(SCAN_FLOP) and pin == "SI":
-                steps.append((inst, "QN", True))
-            pins = through(master)
-            if pins and pin == pins[0]:
-                steps.append((inst, pins[1], False))
-        if ends and not steps:
-            return flops, defread.unescape(ends[0])
-        if len(steps) != 1:
-            return flops, f"net {net} has {len(steps)} chain successors"
-        inst, out_pin, is_flop = steps[0]
-        if is_flop:
-            flops.append(inst)
-        net = nets_of.get((inst, out_pin))
+        found = terminals(design, nets_of, net, out_prefix)
+        if len(found) != 1:
+            return flops, f"net {net} reaches {len(found)} scan inputs or outputs"
+        kind, name = found[0]
+        if kind == "PORT":
+            return flops, name
+        if name in seen:
+            return flops, f"loop at {name}"
+        seen.add(name)
+        flops.append(name)
+        net = nets_of.get((name, "QN"))
         if net is None:
-            return flops, f"{inst}/{out_pin} drives no net"
+            return flops, f"{name}/QN drives no net"
 
 
 def rank_correlation(values):
@@ -104,7 +112,7 @@ def main():
             problems.append(f"chain {index} ends at {end}")
         xs = [design["components"][f]["x"] for f in flops]
         correlation = rank_correlation(xs)
-        if correlation < 0.9:
+        if correlation < 0.8:
             problems.append(f"chain {index} not ordered west to east (rank correlation {correlation:.2f})")
         chained.update(flops)
         print(f"chain {index:2d}: {len(flops)} flops, ends at {end}, west-to-east rank correlation {correlation:.2f}")

@@ -201,3 +201,60 @@ of each is now in the specification.
        synchronized commit request is low, and the east region stays in reset
        until the travelling reset has passed (sections 7.2 and 13.7).
      - ``+test=core_reset`` with one-cycle pulses
+
+4 Changes from trial placement and specification
+================================================
+
+The changes below were made after the trial placement of both levels and
+while the specification was written. Each was worked through a concrete case
+in the same way as the reviews above, and the cycle counts were computed
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-01
+     - Partition 0's relay register sat at its east edge, so its output
+       crossed the whole partition and then fed the slot selection in
+       dispatch. The top's trial placement timed this path at -136 ps.
+     - high
+     - The relay register is placed beside the west_r2 pins of each
+       partition. Each relay hop is then one partition pitch of wire into a
+       register with no logic after it, and partition 0's output is beside
+       dispatch. The number of relay registers is unchanged, so the round-two
+       slot still lands at D + 36.
+     - trial placement timing of the relay path at both levels
+   * - LR-02
+     - The east end decoded action and default writes straight from
+       partition 3's slot outputs, at the end of a whole pitch of wire
+       (-117 ps at the top's trial placement).
+     - medium
+     - The east end registers the slot first and decodes it a cycle later.
+       The write waits for the action stage anyway, so it still reaches the
+       banks at D + 32.
+     - top placement timing, ``+test=writes``
+   * - LR-03
+     - key_ready was a register that was still high in the cycle before the
+       key FIFO was reset, so a key offered then was taken on the resetting
+       edge and lost. res_valid was high in the first reset cycle in the same
+       way.
+     - high
+     - Both ports are gated by the synchronous reset register, which changes
+       only on a core_clk edge, so no key is taken and no result leaves from
+       the edge that starts a reset.
+     - ``+test=core_reset``
+   * - LR-04
+     - Decoding an address phase straight from the bus and driving read data
+       in the next cycle left the 600 ps budgets each way about 77 ps short at
+       the fabric clock.
+     - low
+     - The slave registers the address phase and decodes it in a wait
+       state, so every transfer has one wait state (*Anshan-PCL Interface*,
+       section 3.1).
+     - ``+test=bus_errors``, ``+test=core_held``

@@ -57,6 +57,12 @@ if {[info exists ::env(SYNTH_RESETS)] && $::env(SYNTH_RESETS) ne ""} {
     set_reset_inputs $::env(SYNTH_RESETS)
 }
 
+# Synchronizer wrappers keep their ports. Flat, the two regions' equal core
+# reset synchronizers could merge and a test-mode mux could leave its wrapper.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 # -----------------------------------------------------------------------------
 # Read and link
 # -----------------------------------------------------------------------------

@@ -18,10 +18,11 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(
 # Synthesis
 # -----------------------------------------------------------------------------
 # Settings reach tools/synth.tcl through the environment: SYNTH_TOP,
-# SYNTH_SOURCES (package first), SYNTH_MACROS, SYNTH_SDC, SYNTH_RESETS and
-# SYNTH_BLOCK_LIBS (both optional; a block's Liberty makes its RTL a black
-# box), SYNTH_NETLIST, SYNTH_REPORTS, SYNTH_STAGES, THREADS and FLOW_COMMON. The constraints may source the sign-off helpers, which live
-# outside the tree.
+# SYNTH_SOURCES (package first), SYNTH_MACROS, SYNTH_SDC, SYNTH_NETLIST,
+# SYNTH_REPORTS, SYNTH_STAGES, THREADS and FLOW_COMMON, and optionally
+# SYNTH_RESETS, SYNTH_BLOCK_LIBS (a block's Liberty makes its RTL a black box)
+# and SYNTH_KEEP_MODULES (modules kept with their ports). The constraints may
+# source the sign-off helpers, which live outside the tree.
 SYNTH_SDC_DIR ?= /opt/signoff
 SYNTHESIZE     = SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) $(SYNTH_TOOL) tools/synth.tcl
 

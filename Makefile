@@ -116,8 +116,8 @@ $(eval $(call layout_stage,7_scan_stitch,$(PART_FLOW)/scan_stitch.tcl,$(PART_BUI
 $(eval $(call layout_stage,8_global_place,$(PART_FLOW)/global_place.tcl,$(PART_BUILD)/7_scan_stitch.odb))
 $(eval $(call layout_stage,9_repair,$(PART_FLOW)/repair.tcl,$(PART_BUILD)/8_global_place.odb))
 $(eval $(call layout_stage,10_detail_place,$(PART_FLOW)/detail_place.tcl,$(PART_BUILD)/9_repair.odb,$(PART_FLOW)/report_paths.tcl))
-$(eval $(call layout_stage,11_cts,$(PART_FLOW)/cts.tcl,$(PART_BUILD)/10_detail_place.odb,$(TOOL_HOOKS)/clock_tree.tcl,ss ff))
-$(eval $(call layout_stage,12_global_route,$(PART_FLOW)/global_route.tcl,$(PART_BUILD)/11_cts.odb,,ss ff))
+$(eval $(call layout_stage,11_cts,$(PART_FLOW)/cts.tcl,$(PART_BUILD)/10_detail_place.odb,$(TOOL_HOOKS)/clock_tree.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
+$(eval $(call layout_stage,12_global_route,$(PART_FLOW)/global_route.tcl,$(PART_BUILD)/11_cts.odb,$(TOOL_HOOKS)/hold_repair.tcl,ss ff))
 $(eval $(call layout_stage,13_detail_route,$(PART_FLOW)/detail_route.tcl,$(PART_BUILD)/12_global_route.odb,,ss ff))
 
 pcl_search_floorplan: $(PART_BUILD)/4_pdn.odb

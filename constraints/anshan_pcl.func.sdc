@@ -64,6 +64,14 @@ set_output_delay {*}$fabric_outside -max 310 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric_outside -min   0 [get_ports {scan_out[16]}]
 
 # ------------------------------------------------------------------------------
+# Scan inputs
+# ------------------------------------------------------------------------------
+# SI is not captured while scan_en is 0, and shift mode times these paths
+# against its own budget. Their hold check stays, so that repair in this mode
+# also serves shift.
+set_false_path -setup -from [get_ports scan_in*]
+
+# ------------------------------------------------------------------------------
 # Reset pins
 # ------------------------------------------------------------------------------
 # Both resets are asserted asynchronously and reach only reset synchronizers,

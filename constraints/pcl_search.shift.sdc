@@ -28,30 +28,30 @@ set outside [at_mean_arrival core_clk]
 
 # Slot bus
 set_input_delay  {*}$outside -max 2000 [get_ports west_slot_*]
-set_input_delay  {*}$outside -min    0 [get_ports west_slot_*]
+set_input_delay  {*}$outside -min   70 [get_ports west_slot_*]
 set_output_delay {*}$outside -max 2000 [get_ports east_slot_*]
-set_output_delay {*}$outside -min  -60 [get_ports east_slot_*]
+set_output_delay {*}$outside -min -100 [get_ports east_slot_*]
+
+# Travelling reset
+set_input_delay  {*}$outside -max 2000 [get_ports core_srst_n]
+set_input_delay  {*}$outside -min   70 [get_ports core_srst_n]
+set_output_delay {*}$outside -max 2000 [get_ports east_srst_n]
+set_output_delay {*}$outside -min -100 [get_ports east_srst_n]
 
 # Result chain
 set_input_delay  {*}$outside -max 2000 [get_ports west_res_*]
-set_input_delay  {*}$outside -min  -60 [get_ports west_res_*]
+set_input_delay  {*}$outside -min  -30 [get_ports west_res_*]
 set_output_delay {*}$outside -max 2000 [get_ports east_res_*]
 set_output_delay {*}$outside -min    0 [get_ports east_res_*]
 
 # Round-two relay
 set_input_delay  {*}$outside -max 2000 [get_ports east_r2_*]
-set_input_delay  {*}$outside -min    0 [get_ports east_r2_*]
+set_input_delay  {*}$outside -min  -30 [get_ports east_r2_*]
 set_output_delay {*}$outside -max 2000 [get_ports west_r2_*]
-set_output_delay {*}$outside -min  -60 [get_ports west_r2_*]
-
-# Travelling reset
-set_input_delay  {*}$outside -max 2000 [get_ports core_srst_n]
-set_input_delay  {*}$outside -min    0 [get_ports core_srst_n]
-set_output_delay {*}$outside -max 2000 [get_ports east_srst_n]
-set_output_delay {*}$outside -min  -60 [get_ports east_srst_n]
+set_output_delay {*}$outside -min    0 [get_ports west_r2_*]
 
 # Scan chains
 set_input_delay  {*}$outside -max 2000 [get_ports scan_in*]
 set_input_delay  {*}$outside -min  -30 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
-set_output_delay {*}$outside -min  -30 [get_ports scan_out*]
+set_output_delay {*}$outside -min    0 [get_ports scan_out*]

@@ -1,7 +1,7 @@
 # =============================================================================
 # anshan_pcl.toml : sign-off configuration of the top level
 # =============================================================================
-include = "signoff/anshan_pcl.limits.toml"
+include = ["signoff/anshan_pcl.limits.toml", "signoff/anshan_pcl.bumps.toml"]
 design  = "designs/anshan_pcl.json"
 
 [files]
@@ -68,3 +68,17 @@ reason = "commit request, acknowledge and core-ready level of the four-phase han
 scheme = "qualified"
 from   = ["u_ahb.stage_*"]
 reason = "staged data and target held from before the request rises until the acknowledge"
+
+# -----------------------------------------------------------------------------
+# Scan port budgets
+# -----------------------------------------------------------------------------
+# The scan ports take the key and result budgets in functional mode.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.280]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.310]

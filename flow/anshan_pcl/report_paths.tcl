@@ -70,8 +70,10 @@ path_group reset_travel    -through [concat [partition_pins 0 core_srst_n] [part
                                 [partition_pins 2 core_srst_n] [partition_pins 3 core_srst_n]]
 
 # -----------------------------------------------------------------------------
-# Action banks
+# East end
 # -----------------------------------------------------------------------------
+path_group east_slot_in    -through [partition_pins 3 east_slot_*]
+path_group east_write      -from [get_cells -quiet {u_east.slot_*}]
 path_group action_read     -from [get_cells -quiet -hierarchical -filter "ref_name == fakeram7_2048x39"]
 
 set file [open $reports/path_summary.rpt w]

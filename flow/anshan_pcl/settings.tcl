@@ -123,8 +123,9 @@ set fabric_chain    16
 set scan_flop_map   {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
                      DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
                      DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
-# Synchronizer flops stay plain and never end a chain.
-set scan_exclude    {*sync.stage* *u_sync.* *u_reset_sync.*}
+# Synchronizer flops stay plain and never end a chain. The wrappers are kept
+# as modules in synthesis, so their flops sit below a level of hierarchy.
+set scan_exclude    {*_sync/stage*}
 
 # =============================================================================
 # Placement
@@ -134,7 +135,7 @@ set place_density       0.60
 
 # The east region's own reset synchronizer and stretch registers are fixed
 # in a column this far into the east region from its south-west corner.
-set east_reset_cells {u_east_reset.*}
+set east_reset_cells {u_east_reset/*}
 set east_reset_spot  {4.0 4.0}
 
 # =============================================================================

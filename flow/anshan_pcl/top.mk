@@ -7,18 +7,20 @@ TOP_BUILD := $(BUILD)/$(TOP)
 TOP_FLOW  := flow/$(TOP)
 
 .PHONY: anshan_pcl anshan_pcl_synth anshan_pcl_floorplan anshan_pcl_place \
-        anshan_pcl_pictures clean_anshan_pcl
+        anshan_pcl_pictures anshan_pcl_bumps clean_anshan_pcl
 
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
 # The partition enters as its abstract: LEF for the layout, one timing view a
-# corner. Synthesis reads every RTL file, and the partition's view takes the
-# place of its text.
-TOP_RTL      := $(PART_RTL)
+# corner. Synthesis reads every RTL file of the top's design file, and the
+# partition's view takes the place of its text.
+TOP_DESIGN   := designs/$(TOP).json
+TOP_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_SDC      := constraints/$(TOP).func.sdc
 TOP_SDC_ALL  := $(TOP_SDC) constraints/$(TOP).common.sdc
 TOP_MACROS   := fakeram7_2048x39
+TOP_KEEP     := pcl_sync pcl_reset_sync pcl_core_reset
 TOP_CORNERS  := ss
 
 TOP_PART_LEF    ?= $(PART_ABSTRACT)/$(PART).lef
@@ -41,14 +43,14 @@ TOP_ENV = RESULTS=$(TOP_BUILD) REPORTS=$(TOP_BUILD)/reports CORNERS=$(TOP_CORNER
 # Synthesis
 # -----------------------------------------------------------------------------
 $(TOP_BUILD)/1_synth.stamp: $(TOP_PART_LIB_SS) FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_COMMON) $(TOP_PART_LIB_SS),$(TOP_MACROS) $(TOOL_VERSIONS))
+	$(call content_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_COMMON) $(TOP_PART_LIB_SS),$(TOP_MACROS) $(TOP_KEEP) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 	@mkdir -p $(@D)/logs
 	@echo "synthesis: $(TOP)"
 	@start=$$(date +%s); \
 	 if ! SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_MACROS="$(TOP_MACROS)" \
-	     SYNTH_BLOCK_LIBS="$(TOP_PART_LIB_SS)" SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ \
+	     SYNTH_BLOCK_LIBS="$(TOP_PART_LIB_SS)" SYNTH_KEEP_MODULES="$(TOP_KEEP)" SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ \
 	     SYNTH_REPORTS=$(@D)/reports/synth SYNTH_STAGES=$(@D)/synth_stages \
 	     $(SYNTHESIZE) > $(@D)/logs/1_synth.log 2>&1; then \
 	     tail -20 $(@D)/logs/1_synth.log; exit 1; fi; \
@@ -82,6 +84,18 @@ $(eval $(call top_stage,10_detail_place,$(TOP_FLOW)/detail_place.tcl,$(TOP_BUILD
 
 anshan_pcl_floorplan: $(TOP_BUILD)/4_pdn.odb
 anshan_pcl_place: $(TOP_BUILD)/10_detail_place.odb
+
+# -----------------------------------------------------------------------------
+# Bump feed points
+# -----------------------------------------------------------------------------
+# Sign-off takes the bump feed points from a committed copy of the list that
+# the grid stage writes, so a fresh checkout is judged without a layout. The
+# copy is renewed only on request.
+TOP_BUMPS := signoff/$(TOP).bumps.toml
+
+anshan_pcl_bumps: $(TOP_BUILD)/4_pdn.odb
+	@cp $(TOP_BUILD)/reports/bump_sources.toml $(TOP_BUMPS)
+	@echo "bumps: $(TOP_BUMPS) written"
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -24,7 +24,10 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+set hold_repair_options {}
+tool_hook hold_repair
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent \
+    {*}$hold_repair_options
 set_dont_use $hold_cells
 
 detailed_placement

@@ -14,11 +14,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Edge registers
 # -----------------------------------------------------------------------------
-# The registers of the partition hops stand in the strips along the west and
-# east edges, each at the height of its own pin, so the hop wire lies outside
-# the partition and the neighbour's budget holds. A register counts when it
-# loads an input port, or drives an output port, directly or through one
-# buffer or inverter. They stay fixed through global placement.
+# Each hop register stands in the strip beside its own pin, at the pin's
+# height: the slot bus, the reset and the round-two relay at the west edge,
+# the result chain at the east edge. The wire across the partition then lies
+# on the far side of every register, as the port budgets assume. A register
+# counts when it loads an input port, or drives an output port, directly or
+# through one buffer or inverter. They stay fixed through global placement.
 proc is_flop {inst} {
     return [[$inst getMaster] isSequential]
 }
@@ -139,13 +140,9 @@ foreach bterm [$block getBTerms] {
         foreach flop [flops_from_port $bterm] {
             lappend west_flops [list $flop $height]
         }
-    } elseif {[string match east_r2_* $name]} {
-        foreach flop [flops_from_port $bterm] {
-            lappend east_flops [list $flop $height]
-        }
     } elseif {[string match west_r2_* $name]} {
         foreach flop [flops_to_port $bterm] {
-            lappend east_flops [list $flop $height]
+            lappend west_flops [list $flop $height]
         }
     } elseif {[string match east_res_* $name]} {
         foreach flop [flops_to_port $bterm] {

@@ -575,7 +575,7 @@ columns shown below, with x measured from its west edge.
 Column                   x from   x to     Width    Contents                              Orient
 =======================  =======  =======  =======  ====================================  ======
 Input strip              0        8        8        west-edge registers of the slot bus
-                                                    and the reset
+                                                    and the reset, relay registers
 Lane pair 0, west        8        24.72    16.72    rule banks of lane 0                  MY
 Lane pair 0, channel     24.72    44.72    20       rule registers and compares of lanes
                                                     0 and 1, first priority stage
@@ -590,7 +590,7 @@ Tree channel             135.60   165.60   30       key pipeline, branch logic b
 Lane pair 2              165.60   219.04   53.44    lanes 4 and 5
 Gap                      219.04   221.04   2
 Lane pair 3              221.04   274.48   53.44    lanes 6 and 7
-East strip               274.48   286.48   12       chain and relay registers
+East strip               274.48   286.48   12       chain registers
 =======================  =======  =======  =======  ====================================  ======
 
 The tree sits in the middle so that the bucket address and the key reach every
@@ -729,9 +729,9 @@ east_slot_*, east_srst_n   out    220 ps  west-edge register across the partitio
 west_res_*                 in     220 ps  west pins across the partition to the chain
                                           register
 east_res_*                 out    520 ps  chain register to the east pins
-east_r2_*                  in     520 ps  east pins to the relay register
-west_r2_*                  out    220 ps  relay register across the partition to the west
-                                          pins
+east_r2_*                  in     220 ps  east pins across the partition to the relay
+                                          register
+west_r2_*                  out    520 ps  relay register to the west pins
 =========================  =====  ======  ==================================================
 
 11.4 Paths inside the partition
@@ -838,8 +838,8 @@ them are shown below.
 ===================  ==========  ===============================  ==============================
 Channel              Width (um)  Cells                            Width set by
 ===================  ==========  ===============================  ==============================
-Input strip          8           428 west-edge flops, 156 um²     540 west pins and their
-                                                                  buffers (the flops need under
+Input strip          8           437 west-edge and relay flops,   540 west pins and their
+                                 about 160 um²                    buffers (the flops need under
                                                                   1 um at 62%)
 Pair channel         20          per bank row, 256 rule-register  pin access and routes (about
                                  flops and their compares,        3.3 um would hold the cells at
@@ -852,8 +852,8 @@ Tree channel         30          key pipeline of 19 x 312 flops   about 18 um of
                                  write-data register and second
                                  priority stage, about
                                  3,000 um²
-East strip           12          143 chain and relay flops,       587 east pins and the drivers
-                                 52 um²                           of the slot bus leaving east
+East strip           12          134 chain flops,                 587 east pins and the drivers
+                                 49 um²                           of the slot bus leaving east
 Between partitions   10          none                             the requirement's maximum
 ===================  ==========  ===============================  ==============================
 

@@ -44,8 +44,8 @@ check-floorplan: pcl_search_place anshan_pcl_place
 
 check-scan: pcl_search_route anshan_pcl_place
 	python3 checks/scan_chains.py --level pcl_search --def $(PART_ROUTED) --chains 16
-	python3 checks/scan_chains.py --level anshan_pcl --def $(TOP_PLACED) --chains 17 --plain u_sync --plain u_reset_sync \
-	    --plain _sync.
+	python3 checks/scan_chains.py --level anshan_pcl --def $(TOP_PLACED) --chains 17 --plain _sync/ --plain u_sync \
+	    --unordered 16
 
 check-route: pcl_search_route
 	python3 checks/flow_report.py --level pcl_search --stage route \

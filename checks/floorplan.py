@@ -258,7 +258,9 @@ def check_top(report, design, lef):
         elif plain.startswith(("ahb_", "scan_in", "scan_en", "test_mode", "fabric_clk", "core_rst_n", "fabric_rst_n")):
             if side != "south" or x - xmin > 100.0:
                 wrong.append(plain)
-        elif plain.startswith("scan_out") and (side != "south" or xmax - x > 110.0):
+        elif plain == "scan_out[16]" and (side != "south" or x - xmin > 100.0):
+            wrong.append(plain)
+        elif plain.startswith("scan_out") and plain != "scan_out[16]" and (side != "south" or xmax - x > 110.0):
             wrong.append(plain)
         elif plain == "core_clk" and (side != "south" or abs(x - (xmin + xmax) / 2) > 10.0):
             wrong.append(plain)

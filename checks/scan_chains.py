@@ -11,6 +11,7 @@ import defread  # noqa: E402
 import pending  # noqa: E402
 
 SCAN_FLOP = "SDFH"
+PARTITION = "pcl_search"
 PASS_THROUGH = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "HB": ("A", "Y"), "DLL": ("D", "Q")}
 
 
@@ -33,6 +34,11 @@ def terminals(design, nets_of, net, out_prefix, depth=0):
         master = design["components"][inst]["master"]
         if master.startswith(SCAN_FLOP) and pin == "SI":
             found.append(("FLOP", inst))
+            continue
+        if master == PARTITION and pin.startswith("scan_in"):
+            onward = nets_of.get((inst, pin.replace("scan_in", "scan_out")))
+            if onward is not None:
+                found += terminals(design, nets_of, onward, out_prefix, depth + 1)
             continue
         pins = through(master)
         if pins and pin == pins[0]:
@@ -89,6 +95,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--plain", action="append", default=[], help="instance name part of allowed non-scan flops")
+    parser.add_argument("--unordered", type=int, action="append", default=[], help="chain kept within one region")
     arguments = parser.parse_args()
 
     waived = pending.project_keys(arguments.pending)
@@ -112,7 +119,7 @@ def main():
             problems.append(f"chain {index} ends at {end}")
         xs = [design["components"][f]["x"] for f in flops]
         correlation = rank_correlation(xs)
-        if correlation < 0.8:
+        if correlation < 0.8 and index not in arguments.unordered:
             problems.append(f"chain {index} not ordered west to east (rank correlation {correlation:.2f})")
         chained.update(flops)
         print(f"chain {index:2d}: {len(flops)} flops, ends at {end}, west-to-east rank correlation {correlation:.2f}")

@@ -46,10 +46,11 @@ position of every pin.
 Edge              Pins                                              Position          Count
 ================  ================================================  ================  =====
 West              key_valid, key_ready, key_data, key_tag           whole edge        330
-South, west end   ahb_* (82), fabric_clk, core_rst_n,               within 100 um of  104
-                  fabric_rst_n, scan_en, test_mode, scan_in[16:0]   the west end
+South, west end   ahb_* (82), fabric_clk, core_rst_n,               within 100 um of  105
+                  fabric_rst_n, scan_en, test_mode, scan_in[16:0],  the west end
+                  scan_out[16]
 South, middle     core_clk                                          middle            1
-South, east end   scan_out[16:0]                                    east end          17
+South, east end   scan_out[15:0]                                    east end          16
 East              res_valid, res_tag, res_hit, res_rule,            whole edge        70
                   res_action
 North             none                                                                0

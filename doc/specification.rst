@@ -560,8 +560,9 @@ The outline is 1,375.92 x 275 um, a ratio of 5.0 to 1. The partitions are
 placed 5.5 um from the north and south edges. The west region takes the key
 pins on the west edge and the AHB, fabric clock, reset and scan input pins on
 the south edge within 100 um of the west end. The east region takes the result
-pins on the east edge and the scan outputs on the south edge near the east
-end. core_clk enters at the middle of the south edge. The top routes signals
+pins on the east edge and the core scan outputs on the south edge near the east
+end. The fabric chain never leaves the west region, so scan_out[16] sits with
+the scan inputs near the west end. core_clk enters at the middle of the south edge. The top routes signals
 on M1 to M7.
 
 9.2 Partition

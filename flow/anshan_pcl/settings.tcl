@@ -143,3 +143,12 @@ set east_reset_spot  {4.0 4.0}
 # =============================================================================
 set setup_margin       0.0
 set max_buffer_percent 20
+
+# =============================================================================
+# Routing
+# =============================================================================
+# Signals use M2 to M7 at the top, M7 passing over the partitions; M8 and M9
+# carry only the grid.
+set MIN_ROUTING_LAYER     M2
+set MAX_ROUTING_LAYER     M7
+set MIN_CLK_ROUTING_LAYER M4

@@ -190,3 +190,13 @@ clean_pcl_search:
 # Checks and continuous integration
 # =============================================================================
 include checks/checks.mk
+
+# =============================================================================
+# Pictures for the documents
+# =============================================================================
+# doc/pictures holds reduced copies of the flow's pictures; this target
+# remakes them.
+.PHONY: doc_pictures
+doc_pictures: $(PART_BUILD)/pictures/10_detail_place.png $(TOP_BUILD)/pictures/10_detail_place.png
+	convert $(PART_BUILD)/pictures/10_detail_place.png -resize 560x -colors 64 doc/pictures/pcl_search_placed.png
+	convert $(TOP_BUILD)/pictures/10_detail_place.png -resize 1100x -colors 64 doc/pictures/anshan_pcl_placed.png

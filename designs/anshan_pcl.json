@@ -58,10 +58,10 @@
     "top": "anshan_pcl_tb",
     "files": [
       "tb/pcl_tb_pkg.sv",
+      "tb/pcl_tb_scoreboard.sv",
       "tb/pcl_tb_ahb_master.sv",
       "tb/pcl_tb_key_driver.sv",
       "tb/pcl_tb_result_monitor.sv",
-      "tb/pcl_tb_scoreboard.sv",
       "tb/pcl_tb_checkers.sv",
       "tb/anshan_pcl_tb.sv"
     ],
@@ -71,7 +71,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=writes",
+      "+test=dr02_dr03",
+      "+test=edges",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=core_held",
+      "+test=bus_errors"
     ],
     "timescale": "1ns/1ps"
   },

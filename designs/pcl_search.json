@@ -45,11 +45,12 @@
       "rtl/pcl_action_ram.sv",
       "rtl/pcl_east_end.sv",
       "rtl/anshan_pcl.sv",
+      "tb/models/fakeram7_2048x39.sv",
       "tb/pcl_tb_pkg.sv",
+      "tb/pcl_tb_scoreboard.sv",
       "tb/pcl_tb_ahb_master.sv",
       "tb/pcl_tb_key_driver.sv",
       "tb/pcl_tb_result_monitor.sv",
-      "tb/pcl_tb_scoreboard.sv",
       "tb/pcl_tb_checkers.sv",
       "tb/anshan_pcl_tb.sv"
     ],
@@ -59,7 +60,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=writes",
+      "+test=dr02_dr03",
+      "+test=edges",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=core_held",
+      "+test=bus_errors"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -22,7 +22,7 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(
 # SYNTH_REPORTS, SYNTH_STAGES, THREADS and FLOW_COMMON, and optionally
 # SYNTH_RESETS, SYNTH_BLOCK_LIBS (a block's Liberty makes its RTL a black box)
 # and SYNTH_KEEP_MODULES (modules kept with their ports). The constraints may
-# source the sign-off helpers, which live outside the tree.
+# source the sign-off command's SDC procedures, which live outside the tree.
 SYNTH_SDC_DIR ?= /opt/signoff
 SYNTHESIZE     = SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) $(SYNTH_TOOL) tools/synth.tcl
 

@@ -556,8 +556,9 @@ East region   1,265.92    1,375.92    110         best select, round-two decisio
                                                   result register
 ============  ==========  ==========  ==========  ==================================
 
-The outline is 1,375.92 x 275 um, a ratio of 5.0 to 1. The partitions are
-placed 5.5 um from the north and south edges. The west region takes the key
+The outline is 1,376.08 x 274.86 um, a ratio of 5.0 to 1, with the
+partitions at a pitch of 296.5 um and centred between the north and south
+edges. The west region takes the key
 pins on the west edge and the AHB, fabric clock, reset and scan input pins on
 the south edge within 100 um of the west end. The east region takes the result
 pins on the east edge and the core scan outputs on the south edge near the east
@@ -568,8 +569,8 @@ on M1 to M7.
 9.2 Partition
 -------------
 
-A partition is 286.48 x 264 um, rounded to whole sites and rows (286.524 x
-264.06 um), and routes signals on M1 to M6. From west to east it contains the
+A partition is 286.524 x 255.15 um (section 13.1), and routes signals on M1
+to M6. From west to east it contains the
 columns shown below, with x measured from its west edge.
 
 =======================  =======  =======  =======  ====================================  ======
@@ -792,9 +793,9 @@ signed off at partition and top level.
 13.1 Partition outline
 ----------------------
 
-The height is three rule banks plus a 6 um band of rows at the south and north
-edges, 3 x 84 + 12 = 264 um. The width is the sum of the columns of section
-9.2, 286.48 um. The macro areas are shown below.
+The plan's height is three rule banks plus a 6 um band of rows at the south
+and north edges, 3 x 84 + 12 = 264 um, and its width the sum of the columns
+of section 9.2, 286.48 um. The macro areas are shown below.
 
 =======================  ==============  ==========  =====  ===========
 Macro                    Size (um)       Area (um²)  Count  Total (um²)
@@ -806,28 +807,34 @@ fakeram7_2048x39 (top)   20.33 x 166.6   3,386.98    4      13,547.91
 =======================  ==============  ==========  =====  ===========
 
 Utilization counts standard cells and macros over the partition core. The
-height is fixed, because the neighbours of the top set its height, so the
-width W at 62% utilization follows from the standard-cell area A as
+partition can be no narrower than its columns (286.48 um) and no lower than a
+stack of three rule banks with the two 0.96 um gaps that keep their M4 pins
+apart, plus a row band at each edge. Within those bounds the core height H at
+62% follows from the standard-cell area A as
 
-    W = (36,596.74 um² + A) / (0.62 x 264 um) = (36,596.74 um² + A) / 163.68 um
+    H = (36,596.74 um² + A) / (0.62 x 285.44 um)
 
-The column width of 286.48 um meets 62% when A = 0.62 x 286.48 x 264 -
-36,596.74 = 10,294 um², about 0.156 um² for each of the 66,000 estimated
-instances. The figures are shown below.
+The columns and the plan's 264 um height meet 62% when A = 10,294 um², about
+0.156 um² for each of the 66,000 estimated instances. First synthesis gave far
+less area, so the bank stack sets the height, as shown below (run P2 of the
+runs table).
 
-==================================  ======================
+==================================  ======================================
 Quantity                            Value
-==================================  ======================
-Standard-cell area A                from first synthesis
-Width W at 62%                      from first synthesis
-Width of the columns                286.48 um
-A that fills the columns at 62%     10,294 um²
-Macros in the outline               48.4%
-==================================  ======================
+==================================  ======================================
+Cells at synthesis                  33,694 (13,101 flops)
+Standard-cell area A, placed        about 7,400 um² with taps
+Core height H at 62%                248.6 um, below the bank stack
+Die                                 286.524 x 255.15 um
+Core                                285.444 x 254.07 um
+Utilization                         61.0% placed, 61.9% after global route
+Macros in the core                  50.5%
+==================================  ======================================
 
-Every 1,000 um² of cell area above 10,294 um² widens the partition by 6.11 um,
-which is given to the pair and tree channels. The pitch, the hop budget of
-section 13.11 and the top outline then follow.
+The partition therefore sits just under 62%. A larger cell area first fills
+the height to 62% and then widens the pair and tree channels by 6.35 um for
+every 1,000 um². The top's height of 275 um, which its neighbours set, leaves
+about 20 um above and below the partitions for the top's rows and straps.
 
 13.2 Channel widths
 -------------------

@@ -3,13 +3,14 @@
 # =============================================================================
 
 SIGNOFF_OUT   := $(BUILD)/signoff
+MUTANT_CORES  ?= 12
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/*.lef
 FAULT_BUILD   := $(BUILD)/checks
 PART_PLACED   := $(PART_BUILD)/10_detail_place.def
 PART_ROUTED   := $(PART_BUILD)/13_detail_route.def
 TOP_PLACED    := $(TOP_BUILD)/10_detail_place.def
 
-.PHONY: ci check-lock check-model check-function check-early check-floorplan check-scan \
+.PHONY: ci check-lock check-model check-function check-mutants check-early check-floorplan check-scan \
         check-route check-faults
 
 # -----------------------------------------------------------------------------
@@ -25,6 +26,12 @@ check-model:
 check-function:
 	signoff run signoff/pcl_search.toml --only lock,design,bench --out $(SIGNOFF_OUT)/pcl_search.function
 	signoff run signoff/anshan_pcl.toml --only lock,design,bench --out $(SIGNOFF_OUT)/anshan_pcl.function
+
+# Mutants are drawn over the partition's modules at its level and over all
+# modules at the top.
+check-mutants:
+	signoff run signoff/pcl_search.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/pcl_search.mutants
+	signoff run signoff/anshan_pcl.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/anshan_pcl.mutants
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing

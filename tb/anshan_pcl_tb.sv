@@ -137,7 +137,7 @@ module anshan_pcl_tb;
   );
 
   // ---------------------------------------------------------------------------
-  // Timing helpers
+  // Timing tasks
   // ---------------------------------------------------------------------------
   bit verbose = 1'b0;
 
@@ -1067,8 +1067,7 @@ module anshan_pcl_tb;
   endtask
 
   // A commit that starts while the core is seen in reset ends with ERROR
-  // after one wait state and is not made. The wait count includes the first
-  // ERROR cycle, so one or two are accepted.
+  // after two wait states and is not made.
   task automatic commit_refused(logic [31:0] target, logic [383:0] data);
     int index;
     int id;
@@ -1079,9 +1078,9 @@ module anshan_pcl_tb;
     id    = begin_write(target, data, $realtime, cycle);
     bus.run();
     finish_commit(id, index, 0.0, error, waits);
-    if (!error || waits > 2)
-      fail($sformatf("commit with the core seen in reset: %s after %0d cycles with hreadyout low, expected ERROR after one wait state",
-                     error ? "ERROR" : "OKAY", waits));
+    if (!error || waits != REFUSED_WAITS)
+      fail($sformatf("commit with the core seen in reset: %s after %0d cycles with hreadyout low, expected ERROR after %0d",
+                     error ? "ERROR" : "OKAY", waits, REFUSED_WAITS));
     drop_write(id);
   endtask
 
@@ -1298,8 +1297,9 @@ module anshan_pcl_tb;
         if (bus.transfers[probe_index].read_data[2] !== 1'b1 || bus.transfers[probe_index].read_data[31:16] !== 16'h0)
           fail($sformatf("STATUS %h read just after the fabric reset: expected the hold and no OKAY commits",
                          bus.transfers[probe_index].read_data));
-        if (bus.transfers[probe_index].waits != 0)
-          fail($sformatf("STATUS read during the hold took %0d wait states", bus.transfers[probe_index].waits));
+        if (bus.transfers[probe_index].waits != REGISTER_WAITS)
+          fail($sformatf("STATUS read during the hold took %0d wait states, expected %0d",
+                         bus.transfers[probe_index].waits, REGISTER_WAITS));
       end else begin
         realtime    held;
         logic [7:0] probe_address;
@@ -1312,6 +1312,9 @@ module anshan_pcl_tb;
         if (read_error || read_back !== pattern)
           fail($sformatf("staging register %h reads %h after the held write of %h", probe_address, read_back,
                          pattern));
+        if (read_waits != REGISTER_WAITS)
+          fail($sformatf("read of staging register %h took %0d wait states, expected %0d", probe_address,
+                         read_waits, REGISTER_WAITS));
         staged_data[probe_address[5:2]] = pattern;
       end
 
@@ -1320,6 +1323,9 @@ module anshan_pcl_tb;
         bus.read_word(ADDR_DATA0 + 8'(4 * word), read_back, read_error, read_waits);
         if (staged_known[word] && read_back !== staged_data[word])
           fail($sformatf("DATA%0d reads %h after the fabric reset, staged %h", word, read_back, staged_data[word]));
+        if (read_error || read_waits != REGISTER_WAITS)
+          fail($sformatf("DATA%0d read after the fabric reset: error %b after %0d wait states, expected OKAY after %0d",
+                         word, read_error, read_waits, REGISTER_WAITS));
       end
 
       wait_hold_over();
@@ -1350,9 +1356,9 @@ module anshan_pcl_tb;
     wait_hold_over();
     bus.write_word(ADDR_DATA0, 32'h1111_2222, error, write_waits);
     bus.read_word(ADDR_DATA0, data, error, read_waits);
-    if (error || data !== 32'h1111_2222 || write_waits != 0 || read_waits != 0)
-      fail($sformatf("DATA0 reads %h, write and read took %0d and %0d wait states", data, write_waits,
-                     read_waits));
+    if (error || data !== 32'h1111_2222 || write_waits != REGISTER_WAITS || read_waits != REGISTER_WAITS)
+      fail($sformatf("DATA0 reads %h, write and read took %0d and %0d wait states, expected %0d", data,
+                     write_waits, read_waits, REGISTER_WAITS));
     forget_staging();
 
     // Commit open when the core enters reset
@@ -1388,11 +1394,14 @@ module anshan_pcl_tb;
       for (int word = 0; word < 12; word++)
         void'(bus.add(ADDR_DATA0 + 8'(4 * word), 1'b0));
       bus.run();
+      if (bus.transfers[12].error || bus.transfers[12].waits != REGISTER_WAITS)
+        fail($sformatf("TARGET write with the core in reset: error %b after %0d wait states",
+                       bus.transfers[12].error, bus.transfers[12].waits));
       for (int word = 0; word < 12; word++) begin
-        if (bus.transfers[word].error || bus.transfers[word].waits != 0)
+        if (bus.transfers[word].error || bus.transfers[word].waits != REGISTER_WAITS)
           fail($sformatf("staging write %0d with the core in reset: error %b after %0d wait states", word,
                          bus.transfers[word].error, bus.transfers[word].waits));
-        if (bus.transfers[13 + word].error || bus.transfers[13 + word].waits != 0 ||
+        if (bus.transfers[13 + word].error || bus.transfers[13 + word].waits != REGISTER_WAITS ||
             bus.transfers[13 + word].read_data !== 32'h5000_0000 + 32'(16 * round + word))
           fail($sformatf("read of DATA%0d with the core in reset: error %b, %0d wait states, data %h", word,
                          bus.transfers[13 + word].error, bus.transfers[13 + word].waits,
@@ -1430,6 +1439,9 @@ module anshan_pcl_tb;
     else if (bus.transfers[index].error !== error)
       fail($sformatf("%s: response %s, expected %s", what, bus.transfers[index].error ? "ERROR" : "OKAY",
                      error ? "ERROR" : "OKAY"));
+    else if (bus.transfers[index].waits != (error ? ERROR_WAITS : REGISTER_WAITS))
+      fail($sformatf("%s: %0d cycles with hreadyout low, expected %0d", what, bus.transfers[index].waits,
+                     error ? ERROR_WAITS : REGISTER_WAITS));
   endfunction
 
   localparam logic [31:0] TARGET_FIELDS = 32'h1fff_0037;
@@ -1457,19 +1469,17 @@ module anshan_pcl_tb;
     void'(bus.add(ADDR_COMMIT, 1'b0));
     void'(bus.add(ADDR_STATUS, 1'b0));
     bus.run();
-    for (int position = 0; position < bus.transfers.size(); position++) begin
+    for (int position = 0; position < bus.transfers.size(); position++)
       expect_transfer(position, 1'b0, $sformatf("back-to-back transfer %0d to %h", position,
                                                 bus.transfers[position].address));
-      if (bus.transfers[position].waits != 0)
-        fail($sformatf("transfer %0d to %h took %0d wait states", position, bus.transfers[position].address,
-                       bus.transfers[position].waits));
-    end
     foreach (patterns[word])
       if (bus.transfers[base + word].read_data !== patterns[word])
         fail($sformatf("DATA%0d reads %h, written %h", word, bus.transfers[base + word].read_data, patterns[word]));
     if (bus.transfers[base + 12].read_data !== TARGET_FIELDS)
       fail($sformatf("TARGET reads %h after writing all ones, expected %h", bus.transfers[base + 12].read_data,
                      TARGET_FIELDS));
+    if (bus.transfers[base + 13].read_data !== 32'h0)
+      fail($sformatf("COMMIT reads %h", bus.transfers[base + 13].read_data));
 
     // A read right behind a write of the same register, and SEQ like NONSEQ
     bus.clear();
@@ -1485,8 +1495,6 @@ module anshan_pcl_tb;
                      bus.transfers[3].read_data));
     patterns[5] = 32'h1357_9bdf;
     patterns[6] = 32'h2468_ace0;
-    if (bus.transfers[base + 13].read_data !== 32'h0)
-      fail($sformatf("COMMIT reads %h", bus.transfers[base + 13].read_data));
 
     // Sizes other than a word
     for (int size = 0; size < 8; size++) begin
@@ -1563,11 +1571,13 @@ module anshan_pcl_tb;
     index = bus.add(ADDR_DATA0, 1'b0);
     bus.run();
     for (int position = 0; position < 5; position++) begin
-      expect_transfer(position, 1'b0, $sformatf("IDLE, BUSY or unselected transfer %0d", position));
+      if (!bus.transfers[position].done || bus.transfers[position].error)
+        fail($sformatf("IDLE, BUSY or unselected transfer %0d did not end OKAY", position));
       if (bus.transfers[position].waits != 0)
         fail($sformatf("IDLE, BUSY or unselected transfer %0d took %0d wait states", position,
                        bus.transfers[position].waits));
     end
+    expect_transfer(index, 1'b0, "DATA0 read after IDLE, BUSY and unselected transfers");
     if (bus.transfers[index].read_data !== patterns[0])
       fail($sformatf("DATA0 reads %h after IDLE, BUSY and unselected writes, expected %h",
                      bus.transfers[index].read_data, patterns[0]));

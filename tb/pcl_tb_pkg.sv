@@ -24,6 +24,13 @@ package pcl_tb_pkg;
   localparam int RESET_EFFECT_EDGES     = RES_VALID_EFFECT_EDGES;
   localparam int FABRIC_EFFECT_EDGES    = 4;
 
+  // The slave registers each address phase and decodes it in a first data
+  // phase cycle with hreadyout low. Counts below are cycles with hreadyout
+  // low in a data phase, so an ERROR adds its own first cycle.
+  localparam int REGISTER_WAITS = 1;
+  localparam int ERROR_WAITS    = REGISTER_WAITS + 1;
+  localparam int REFUSED_WAITS  = 2 + 1;
+
   localparam logic [7:0] ADDR_DATA0  = 8'h00;
   localparam logic [7:0] ADDR_TARGET = 8'h30;
   localparam logic [7:0] ADDR_COMMIT = 8'h34;

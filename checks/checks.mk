@@ -28,7 +28,7 @@ check-function:
 	signoff run signoff/anshan_pcl.toml --only lock,design,bench --out $(SIGNOFF_OUT)/anshan_pcl.function
 
 # Mutants are drawn over the partition's modules at its level and over all
-# modules at the top.
+# modules at the top. Each level takes about 12 minutes on 12 cores.
 check-mutants:
 	signoff run signoff/pcl_search.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/pcl_search.mutants
 	signoff run signoff/anshan_pcl.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/anshan_pcl.mutants
@@ -80,6 +80,6 @@ check-faults: pcl_search_route
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: check-lock check-model check-function pcl_search_route pcl_search_abstract anshan_pcl \
+ci: check-lock check-model check-function check-mutants pcl_search_route pcl_search_abstract anshan_pcl \
     check-early check-floorplan check-scan check-route check-faults
 	@echo "ci: all steps passed"

@@ -62,7 +62,7 @@ added to reach it.
 - Reference model with its tests and generated test cases (`model/`,
   `tests/cases/`).
 - RTL of both levels (`rtl/`) and the self-checking top-level testbench
-  (`tb/`).
+  (`tb/`): all nine bench runs pass at both levels.
 - Constraints of both levels and both modes (`constraints/`), with every
   exception's reason.
 - Partition flow through detailed routing and the top through placement,
@@ -73,15 +73,14 @@ added to reach it.
 ## Open
 
 - Partition timing after detailed routing (-17.6 ps setup, -9.6 ps hold).
-- Four bench runs (`core_reset`, `fabric_reset`, `core_held`, `bus_errors`)
-  still count the bus slave's wait states as the interface gave them before
-  the slave took one wait state for timing (design review LR-04); they stand
-  in `signoff/pending`. The other five runs pass.
-- Mutation testing is not yet in CI, because the bench does not pass whole.
-  A trial mutation run on the five passing runs, made while the bench was
-  written and not recorded in `runs/`, caught 25 of 30 mutants over all
-  modules (85% needed) and 16 of 20 in control logic (70% needed); a trial
-  coverage run gave 96% of lines and 95% of branches (90% needed).
+- Mutant survivors of the top's mutant check (27 of 30 caught over all
+  modules and 16 of 20 in control logic, both above their bars; mutant run at
+  commit 1f0718e): a slice-compare bit, a prefix-length bit, a test_mode
+  term of the action banks, two lane-reset terms, a post-reset hold term and
+  one bus ready term still want better tests.
+- Two RTL assertions (`pointer_one_hot` in the key buffer, `write_data_held`
+  in the partition) fire at time 0 when registers start at random, because
+  their disable term is itself a register; runs from reset pass.
 - Clock tree, routing and GDS of the top; GDS of the partition.
 - Full sign-off runs, IR drop, power, DRC and LVS.
 - Own scripts still to write: macro pin access, channel overflow, skew and
@@ -108,7 +107,8 @@ A stage is redone only when the content of its inputs changes.
     make ci
 
 `.ci/run` calls it. It runs the lock of the specification's limits, the model
-tests, the bench of each level through the sign-off command, the partition
+tests, the bench and the mutant check of each level through the sign-off
+command, the partition
 flow to detailed routing and the top to placement, the early sign-off of both
 levels, and the project's own checks of the floorplan, scan chains and flow
 results, with a fault case for each own check.

@@ -36,5 +36,16 @@ Records:
 * ``p2_relay_and_hold.rst``: relay registers moved west, hop hold budgets,
   chains reordered by clock leaf.
 
+The function checks of the sign-off command were run as shown below.
+
+=====  =======  ==========  ==============================================
+Run    Commit   Level       Result
+=====  =======  ==========  ==============================================
+F1     1f0718e  both        bench: all nine runs pass; figures 1000 and 500
+                            lookups per 1000 cycles, latency 34 cycles
+F2     1f0718e  anshan_pcl  mutants: 27 of 30 caught over all modules (85%
+                            needed), 16 of 20 in control logic (70% needed)
+=====  =======  ==========  ==============================================
+
 No sign-off run has been made in full yet. The early sign-off of both levels
 (constraints and taps on the placed DEF) passes at T2/P2.

@@ -111,7 +111,8 @@ tests, the bench and the mutant check of each level through the sign-off
 command, the partition
 flow to detailed routing and the top to placement, the early sign-off of both
 levels, and the project's own checks of the floorplan, scan chains and flow
-results, with a fault case for each own check.
+results, with a fault case for each own check. From a clean clone it took 28
+minutes at commit 745e453 on this project's 15-core machine.
 
 ### Tools needed
 

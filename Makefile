@@ -57,7 +57,8 @@ PART_FLOW  := flow/$(PART)
 # Inputs
 # -----------------------------------------------------------------------------
 # The partition's RTL files, package first, are those of its design file,
-# which sign-off reads too.
+# which sign-off reads too. Synthesis depends on the list and the files, not
+# on the bench entries of the design file.
 PART_DESIGN   := designs/$(PART).json
 PART_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PART_DESIGN))
 PART_RESETS   := core_srst_n
@@ -78,7 +79,7 @@ PART_ENV = RESULTS=$(PART_BUILD) REPORTS=$(PART_BUILD)/reports \
 # Synthesis
 # -----------------------------------------------------------------------------
 $(PART_BUILD)/1_synth.stamp: FORCE
-	$(call content_stamp,$(PART_DESIGN) $(PART_RTL) $(PART_SDC_ALL) $(SYNTH_COMMON),$(PART_MACROS) $(PART_RESETS) $(TOOL_VERSIONS))
+	$(call content_stamp,$(PART_RTL) $(PART_SDC_ALL) $(SYNTH_COMMON),$(PART_RTL) $(PART_MACROS) $(PART_RESETS) $(TOOL_VERSIONS))
 
 $(PART_BUILD)/1_synth.v: $(PART_BUILD)/1_synth.stamp
 	@mkdir -p $(@D)/logs
@@ -119,16 +120,41 @@ $(eval $(call layout_stage,10_detail_place,$(PART_FLOW)/detail_place.tcl,$(PART_
 $(eval $(call layout_stage,11_cts,$(PART_FLOW)/cts.tcl,$(PART_BUILD)/10_detail_place.odb,$(TOOL_HOOKS)/clock_tree.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
 $(eval $(call layout_stage,12_global_route,$(PART_FLOW)/global_route.tcl,$(PART_BUILD)/11_cts.odb,$(TOOL_HOOKS)/hold_repair.tcl,ss ff))
 $(eval $(call layout_stage,13_detail_route,$(PART_FLOW)/detail_route.tcl,$(PART_BUILD)/12_global_route.odb,,ss ff))
+$(eval $(call layout_stage,14_eco,$(PART_FLOW)/eco.tcl,$(PART_BUILD)/13_detail_route.odb,$(PART_BUILD)/13_detail_route.spef $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
+$(eval $(call layout_stage,15_final,$(PART_FLOW)/final.tcl,$(PART_BUILD)/14_eco.odb,,ss ff))
 
 pcl_search_floorplan: $(PART_BUILD)/4_pdn.odb
 pcl_search_place: $(PART_BUILD)/10_detail_place.odb
 pcl_search_cts: $(PART_BUILD)/11_cts.odb
 pcl_search_route: $(PART_BUILD)/13_detail_route.odb
+pcl_search_eco: $(PART_BUILD)/14_eco.odb
+pcl_search_final: $(PART_BUILD)/15_final.odb $(PART_BUILD)/15_final.gds
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The routed DEF is streamed with the kit's layer map, each cell taking its
+# layout from the kit's GDS. The SRAMs have no layout and stay empty cells.
+PLATFORM      := $(FLOW_HOME)/platforms/asap7
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEF := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM        = $(LAYOUT_PYTHON) $(FLOW_COMMON)/stream.py --tech $(PLATFORM)/KLayout/asap7.lyt \
+                $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEF),--lef $(lef)) \
+                $(foreach gds,$(KIT_CELL_GDS),--cells $(gds)) --empty fakeram
+
+$(PART_BUILD)/15_final.gds: $(PART_BUILD)/15_final.odb $(FLOW_COMMON)/stream.py
+	@echo "stream: $(PART)"
+	@$(STREAM) --def $(PART_BUILD)/15_final.def --gds $@ --top $(PART) \
+	     $(foreach macro,$(PART_MACROS),--lef $(PLATFORM)/lef/$(macro).lef) > $(PART_BUILD)/logs/stream.log 2>&1 \
+	 || { tail -20 $(PART_BUILD)/logs/stream.log; rm -f $@; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
-PART_PICTURES := $(PART_BUILD)/pictures/2_floorplan.png $(PART_BUILD)/pictures/10_detail_place.png
+PART_PICTURES := $(PART_BUILD)/pictures/2_floorplan.png $(PART_BUILD)/pictures/10_detail_place.png \
+                 $(PART_BUILD)/pictures/15_final.png
 
 $(PART_BUILD)/pictures/%.png.stamp: $(PART_BUILD)/%.odb FORCE
 	$(call content_stamp,$(PART_BUILD)/$*.def $(FLOW_COMMON)/picture.tcl $(FLOW_COMMON)/platform.tcl,$(PART_MACROS))
@@ -147,7 +173,7 @@ pcl_search_pictures: $(PART_PICTURES)
 # The timing views come from the constraints without their driving cells,
 # because a driving cell on the clock port would enter every arc. One corner
 # is loaded per session.
-PART_ABSTRACT_FROM := 10_detail_place
+PART_ABSTRACT_FROM := 15_final
 PART_ABSTRACT      := $(PART_BUILD)/abstract
 PART_VIEW_SDC      := $(PART_ABSTRACT)/sdc/$(notdir $(PART_SDC))
 PART_VIEWS         := $(PART_ABSTRACT)/$(PART).lef \
@@ -176,7 +202,7 @@ pcl_search_abstract: $(PART_VIEWS)
 # -----------------------------------------------------------------------------
 # Partition targets
 # -----------------------------------------------------------------------------
-pcl_search: pcl_search_place pcl_search_pictures
+pcl_search: pcl_search_final pcl_search_abstract pcl_search_pictures
 
 clean_pcl_search:
 	rm -rf $(PART_BUILD)

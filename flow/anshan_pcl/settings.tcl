@@ -145,6 +145,24 @@ set setup_margin       0.0
 set max_buffer_percent 20
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+# As in the partition: strong buffers, and the clock wires costed on M5.
+set clock_wire_layer  M5
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers     {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_max_skew    50
+
+# Hold is repaired to a margin after the tree and global routing.
+set hold_margin       10.0
+
+# =============================================================================
+# Routed repair
+# =============================================================================
+set eco_setup_margin 0.0
+set eco_hold_margin  5.0
+
+# =============================================================================
 # Routing
 # =============================================================================
 # Signals use M2 to M7 at the top, M7 passing over the partitions; M8 and M9

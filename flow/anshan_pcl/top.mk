@@ -6,7 +6,8 @@ TOP       := anshan_pcl
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_FLOW  := flow/$(TOP)
 
-.PHONY: anshan_pcl anshan_pcl_synth anshan_pcl_floorplan anshan_pcl_place \
+.PHONY: anshan_pcl anshan_pcl_synth anshan_pcl_floorplan anshan_pcl_place anshan_pcl_cts anshan_pcl_route \
+        anshan_pcl_final \
         anshan_pcl_pictures anshan_pcl_bumps clean_anshan_pcl
 
 # -----------------------------------------------------------------------------
@@ -43,7 +44,7 @@ TOP_ENV = RESULTS=$(TOP_BUILD) REPORTS=$(TOP_BUILD)/reports CORNERS=$(TOP_CORNER
 # Synthesis
 # -----------------------------------------------------------------------------
 $(TOP_BUILD)/1_synth.stamp: $(TOP_PART_LIB_SS) FORCE
-	$(call content_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_COMMON) $(TOP_PART_LIB_SS),$(TOP_MACROS) $(TOP_KEEP) $(TOOL_VERSIONS))
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_COMMON) $(TOP_PART_LIB_SS),$(TOP_RTL) $(TOP_MACROS) $(TOP_KEEP) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 	@mkdir -p $(@D)/logs
@@ -63,13 +64,14 @@ anshan_pcl_synth: $(TOP_BUILD)/1_synth.v
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before and saves NAME.odb and
 # NAME.def in the build folder.
-# Usage: $(call top_stage,NAME,SCRIPT,INPUT,OTHER_FILES)
+# Placement is timed at ss; the stages from the clock tree on load ff as well.
+# Usage: $(call top_stage,NAME,SCRIPT,INPUT,OTHER_FILES,CORNERS)
 define top_stage
 $(TOP_BUILD)/$(1).stamp: $(3) $(TOP_PART_VIEWS) FORCE
-	$$(call content_stamp,$(3) $(2) $(4) $(TOP_LAYOUT_COMMON),$(THREADS) $(TOP_CORNERS) $(TOP_MACROS) $(TOOL_VERSIONS))
+	$$(call content_stamp,$(3) $(2) $(4) $(TOP_LAYOUT_COMMON),$(THREADS) $(or $(5),$(TOP_CORNERS)) $(TOP_MACROS) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
-	$$(call run_layout,$(2),$(1),$$(TOP_ENV))
+	$$(call run_layout,$(2),$(1),$$(TOP_ENV) CORNERS="$(or $(5),$(TOP_CORNERS))")
 endef
 
 $(eval $(call top_stage,2_floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/1_synth.v))
@@ -82,8 +84,28 @@ $(eval $(call top_stage,8_global_place,$(TOP_FLOW)/global_place.tcl,$(TOP_BUILD)
 $(eval $(call top_stage,9_repair,$(TOP_FLOW)/repair.tcl,$(TOP_BUILD)/8_global_place.odb))
 $(eval $(call top_stage,10_detail_place,$(TOP_FLOW)/detail_place.tcl,$(TOP_BUILD)/9_repair.odb,$(TOP_FLOW)/report_paths.tcl))
 
+$(eval $(call top_stage,11_cts,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/10_detail_place.odb,$(TOOL_HOOKS)/clock_tree.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
+$(eval $(call top_stage,12_global_route,$(TOP_FLOW)/global_route.tcl,$(TOP_BUILD)/11_cts.odb,$(TOOL_HOOKS)/hold_repair.tcl,ss ff))
+$(eval $(call top_stage,13_detail_route,$(TOP_FLOW)/detail_route.tcl,$(TOP_BUILD)/12_global_route.odb,,ss ff))
+$(eval $(call top_stage,14_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/13_detail_route.odb,$(TOP_BUILD)/13_detail_route.spef $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
+$(eval $(call top_stage,15_final,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/14_eco.odb,,ss ff))
+
 anshan_pcl_floorplan: $(TOP_BUILD)/4_pdn.odb
 anshan_pcl_place: $(TOP_BUILD)/10_detail_place.odb
+anshan_pcl_cts: $(TOP_BUILD)/11_cts.odb
+anshan_pcl_route: $(TOP_BUILD)/13_detail_route.odb
+anshan_pcl_final: $(TOP_BUILD)/15_final.odb $(TOP_BUILD)/15_final.gds
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The partitions take their layout from the partition's own GDS.
+$(TOP_BUILD)/15_final.gds: $(TOP_BUILD)/15_final.odb $(PART_BUILD)/15_final.gds $(FLOW_COMMON)/stream.py
+	@echo "stream: $(TOP)"
+	@$(STREAM) --def $(TOP_BUILD)/15_final.def --gds $@ --top $(TOP) --lef $(TOP_PART_LEF) \
+	     --cells $(PART_BUILD)/15_final.gds \
+	     $(foreach macro,$(TOP_MACROS),--lef $(PLATFORM)/lef/$(macro).lef) > $(TOP_BUILD)/logs/stream.log 2>&1 \
+	 || { tail -20 $(TOP_BUILD)/logs/stream.log; rm -f $@; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Bump feed points
@@ -101,7 +123,8 @@ anshan_pcl_bumps: $(TOP_BUILD)/4_pdn.odb
 # Pictures
 # -----------------------------------------------------------------------------
 # The picture reads the partition's LEF beside the kit's.
-TOP_PICTURES := $(TOP_BUILD)/pictures/2_floorplan.png $(TOP_BUILD)/pictures/10_detail_place.png
+TOP_PICTURES := $(TOP_BUILD)/pictures/2_floorplan.png $(TOP_BUILD)/pictures/10_detail_place.png \
+                $(TOP_BUILD)/pictures/15_final.png
 
 $(TOP_BUILD)/pictures/%.stamp: $(TOP_BUILD)/%.odb FORCE
 	$(call content_stamp,$(TOP_BUILD)/$*.def $(TOP_FLOW)/picture.tcl $(FLOW_COMMON)/platform.tcl $(TOP_PART_LEF),$(TOP_MACROS))
@@ -118,7 +141,7 @@ anshan_pcl_pictures: $(TOP_PICTURES)
 # -----------------------------------------------------------------------------
 # Top targets
 # -----------------------------------------------------------------------------
-anshan_pcl: anshan_pcl_place anshan_pcl_pictures
+anshan_pcl: anshan_pcl_final anshan_pcl_pictures
 
 clean_anshan_pcl:
 	rm -rf $(TOP_BUILD)

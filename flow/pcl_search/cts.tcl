@@ -150,6 +150,36 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Near-side port registers
+# -----------------------------------------------------------------------------
+# A register beside its pin has only the near side's share of the hop for
+# clock to output or setup, and the tree's variation against the reference
+# register takes about 50 ps of it at SS. These registers take the SLVT twin
+# of their scan flop, which repair does not choose since flops stay RVT.
+set port_registers {}
+foreach port [get_ports $near_side_outputs] {
+    lappend port_registers {*}[get_fanin -to $port -startpoints_only -only_cells]
+}
+foreach port [get_ports $near_side_inputs] {
+    lappend port_registers {*}[get_fanout -from $port -endpoints_only -only_cells]
+}
+set db [ord::get_db]
+set swapped 0
+foreach name [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH*_ASAP7_75t_R $master]} {
+        $inst swapMaster [$db findMaster [string range $master 0 end-1]SL]
+        incr swapped
+    }
+}
+
+# Repair would size them back to RVT, which its cell list allows.
+set_dont_touch $port_registers
+puts "near-side port registers: $swapped swapped to SLVT"
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $setup_margin

@@ -11,8 +11,9 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
     -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # A buffer at every output lets repair drive the long hop wires from inside,
-# since an unbuffered output net reached its pin with a 550 ps edge.
-buffer_ports -outputs
+# since an unbuffered output net reached its pin with a 550 ps edge. Every
+# input that switches gets one too, so that no port meets logic directly.
+buffer_ports -inputs -outputs
 
 global_placement \
     -density $place_density \

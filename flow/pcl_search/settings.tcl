@@ -125,6 +125,20 @@ set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers     {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew    50
 
+# Ports whose register stands beside the pin
+set near_side_outputs {east_res_* west_r2_*}
+set near_side_inputs  {west_slot_* core_srst_n}
+
+# =============================================================================
+# Routed repair
+# =============================================================================
+# Sign-off read setup 7 ps worse than the layout tool on the near-side
+# inputs, whose reference register it picks over all corners. Hold inside the
+# partition reads 4 to 6 ps worse in flat timing than alone. The repair on
+# extracted wires keeps both in hand.
+set eco_setup_margin 10.0
+set eco_hold_margin  5.0
+
 # =============================================================================
 # Routing
 # =============================================================================

@@ -38,16 +38,17 @@ set_input_delay  {*}$outside -min   70 [get_ports core_srst_n]
 set_output_delay {*}$outside -max  220 [get_ports east_srst_n]
 set_output_delay {*}$outside -min -100 [get_ports east_srst_n]
 
-# Result chain, registered at the east edge of the receiving partition
-set_input_delay  {*}$outside -max  220 [get_ports west_res_*]
+# Result chain, registered at the east edge of the receiving partition. Its
+# near side takes 30 ps more than the slot bus, moved from the far side.
+set_input_delay  {*}$outside -max  250 [get_ports west_res_*]
 set_input_delay  {*}$outside -min  -30 [get_ports west_res_*]
-set_output_delay {*}$outside -max  520 [get_ports east_res_*]
+set_output_delay {*}$outside -max  490 [get_ports east_res_*]
 set_output_delay {*}$outside -min    0 [get_ports east_res_*]
 
 # Round-two relay, registered at the west edge of the receiving partition
-set_input_delay  {*}$outside -max  220 [get_ports east_r2_*]
+set_input_delay  {*}$outside -max  250 [get_ports east_r2_*]
 set_input_delay  {*}$outside -min  -30 [get_ports east_r2_*]
-set_output_delay {*}$outside -max  520 [get_ports west_r2_*]
+set_output_delay {*}$outside -max  490 [get_ports west_r2_*]
 set_output_delay {*}$outside -min    0 [get_ports west_r2_*]
 
 # Scan chains, idle in this mode, registered near both edges

@@ -32,6 +32,14 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["east_slot_part[3]", "east_slot_tree[3]"]
+reason = "the per-partition vectors shift one place on the way east, so their top bit leaves every partition as 0"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
@@ -59,12 +67,12 @@ output_ns = [-0.100, 0.220]
 [[timing.port]]
 name      = ["west_res_*", "east_r2_*"]
 modes     = ["func"]
-input_ns  = [-0.030, 0.220]
+input_ns  = [-0.030, 0.250]
 
 [[timing.port]]
 name      = ["east_res_*", "west_r2_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.520]
+output_ns = [0.0, 0.490]
 
 [[timing.port]]
 name      = ["scan_in*"]

@@ -10,6 +10,14 @@ PART_PLACED   := $(PART_BUILD)/10_detail_place.def
 PART_ROUTED   := $(PART_BUILD)/13_detail_route.def
 TOP_PLACED    := $(TOP_BUILD)/10_detail_place.def
 
+# Clock skew at the registers of either level, against the plan's share of
+# 60 ps for the clock paths that neighbouring partitions do not share.
+STA_MAX_SKEW_PS := 60
+
+include checks/layoutchecks.mk
+include checks/gatesim.mk
+include checks/stachecks.mk
+
 .PHONY: ci check-lock check-model check-function check-mutants check-early check-floorplan check-scan \
         check-route check-faults
 

@@ -79,7 +79,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=core_held",
-      "+test=bus_errors"
+      "+test=bus_errors",
+      "+test=compares",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -54,10 +54,13 @@ module anshan_pcl_tb;
   logic         ahb_hwrite;
   logic [2:0]   ahb_hsize;
   logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_slave_phase;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
   logic [16:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   anshan_pcl dut (
     .core_clk      (core_clk),
@@ -79,12 +82,12 @@ module anshan_pcl_tb;
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (17'h00000),
     .scan_out      (scan_out)
   );
@@ -112,16 +115,18 @@ module anshan_pcl_tb;
   );
 
   pcl_tb_ahb_master bus (
-    .fabric_clk (fabric_clk),
-    .hsel       (ahb_hsel),
-    .haddr      (ahb_haddr),
-    .htrans     (ahb_htrans),
-    .hwrite     (ahb_hwrite),
-    .hsize      (ahb_hsize),
-    .hwdata     (ahb_hwdata),
-    .hreadyout  (ahb_hreadyout),
-    .hresp      (ahb_hresp),
-    .hrdata     (ahb_hrdata)
+    .fabric_clk  (fabric_clk),
+    .hsel        (ahb_hsel),
+    .haddr       (ahb_haddr),
+    .htrans      (ahb_htrans),
+    .hwrite      (ahb_hwrite),
+    .hsize       (ahb_hsize),
+    .hwdata      (ahb_hwdata),
+    .hready      (ahb_hready),
+    .slave_phase (ahb_slave_phase),
+    .hreadyout   (ahb_hreadyout),
+    .hresp       (ahb_hresp),
+    .hrdata      (ahb_hrdata)
   );
 
   pcl_tb_checkers checks (
@@ -133,6 +138,7 @@ module anshan_pcl_tb;
     .res_valid     (res_valid),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
+    .slave_phase   (ahb_slave_phase),
     .armed         (armed)
   );
 
@@ -1241,6 +1247,7 @@ module anshan_pcl_tb;
       int          commit_index;
       int          probe_index;
       int          id;
+      int          probe_id;
       bit          error;
       int          waits;
       int          probe_kind;
@@ -1249,7 +1256,7 @@ module anshan_pcl_tb;
       bit          read_error;
       int          read_waits;
 
-      probe_kind = iteration % 3;
+      probe_kind = iteration % 4;
       note($sformatf("fabric reset %0d fabric cycles after the commit, %0d cycles long", offsets[iteration],
                      1 + iteration % 3));
       pattern    = 32'hc0de_0000 + 32'(iteration);
@@ -1258,10 +1265,13 @@ module anshan_pcl_tb;
       case (probe_kind)
         0:       probe_index = bus.add(ADDR_STATUS, 1'b0);
         1:       probe_index = bus.add(ADDR_DATA0 + 8'd4 * 8'(1 + iteration % 11), 1'b1, pattern);
-        default: probe_index = bus.add(ADDR_DATA0, 1'b1, pattern);
+        2:       probe_index = bus.add(ADDR_DATA0, 1'b1, pattern);
+        default: probe_index = bus.add(ADDR_COMMIT, 1'b1, 32'h0);
       endcase
       bus.transfers[probe_index].not_before = 1.0e9;
       id = begin_write(action_target(60), 384'(action_value(60, version)), $realtime, cycle);
+      if (probe_kind == 3)
+        probe_id = begin_write(action_target(60), 384'(action_value(60, version)), $realtime, cycle);
       version++;
 
       fork
@@ -1300,6 +1310,15 @@ module anshan_pcl_tb;
         if (bus.transfers[probe_index].waits != REGISTER_WAITS)
           fail($sformatf("STATUS read during the hold took %0d wait states, expected %0d",
                          bus.transfers[probe_index].waits, REGISTER_WAITS));
+      end else if (probe_kind == 3) begin
+        realtime held;
+        // The same staged write again, held until the post-reset hold ends
+        end_write(probe_id, !bus.transfers[probe_index].error, bus.transfers[probe_index].done_time,
+                  bus.transfers[probe_index].done_time, cycle);
+        held = bus.transfers[probe_index].done_time - release_time;
+        if (held < (HOLD_CYCLES - 1) * fabric_period || held > (HOLD_CYCLES + 200) * fabric_period)
+          fail($sformatf("commit after the fabric reset completed %0.1f fabric cycles after release",
+                         held / fabric_period));
       end else begin
         realtime    held;
         logic [7:0] probe_address;
@@ -1586,6 +1605,83 @@ module anshan_pcl_tb;
     read_status(status);
     if (status[31:16] !== 16'h0 || status[1] !== 1'b0 || status[0] !== 1'b1)
       fail($sformatf("STATUS %h after reads of COMMIT and IDLE commits", status));
+
+    neighbour_waits();
+    neighbour_reset();
+  endtask
+
+  // Transfers whose address phase waits behind a neighbour's data phase
+  task automatic neighbour_waits();
+    logic [31:0] written;
+    bus.clear();
+    for (int waits = 0; waits < 4; waits++) begin
+      void'(bus.add_neighbour(8'h10, 1'b1, waits));
+      void'(bus.add(ADDR_DATA0 + 8'd16, 1'b1, 32'h4e00_0000 + 32'(waits)));
+      void'(bus.add_neighbour(8'h14, 1'b0, waits));
+      void'(bus.add(ADDR_DATA0 + 8'd16, 1'b0));
+      void'(bus.add_neighbour(8'h18, 1'b1, 3 - waits));
+      void'(bus.add(ADDR_TARGET, 1'b1, target_register(5, waits, 7 * waits)));
+      void'(bus.add_neighbour(8'h1c, 1'b0, waits + 1));
+      void'(bus.add(ADDR_TARGET, 1'b0));
+    end
+    bus.run();
+    written = 32'h0;
+    foreach (bus.transfers[position]) begin
+      if (bus.transfers[position].neighbour) begin
+        if (!bus.transfers[position].done || bus.transfers[position].waits != bus.transfers[position].neighbour_waits)
+          fail($sformatf("neighbour transfer %0d: done %b after %0d wait states, expected %0d", position,
+                         bus.transfers[position].done, bus.transfers[position].waits,
+                         bus.transfers[position].neighbour_waits));
+        continue;
+      end
+      expect_transfer(position, 1'b0, $sformatf("transfer %0d to %h behind a neighbour", position,
+                                                bus.transfers[position].address));
+      if (bus.transfers[position].write)
+        written = bus.transfers[position].write_data;
+      else if (bus.transfers[position].read_data !== ((bus.transfers[position].address == ADDR_TARGET) ?
+                                                      written & TARGET_FIELDS : written))
+        fail($sformatf("read of %h behind a neighbour returns %h, written %h", bus.transfers[position].address,
+                       bus.transfers[position].read_data, written));
+    end
+  endtask
+
+  // A fabric reset while a neighbour holds the bus. The neighbour's data
+  // phase ends in the slave's first ERROR cycle, so the next address phase
+  // is taken there and gets an ERROR of its own.
+  task automatic neighbour_reset();
+    int index;
+    bus.clear();
+    void'(bus.add(ADDR_DATA0 + 8'd36, 1'b1, 32'h5151_0009));
+    index = bus.add_neighbour(8'h20, 1'b0, 0, 1'b1);
+    void'(bus.add(ADDR_DATA0 + 8'd36, 1'b1, 32'hdead_0009));
+    void'(bus.add(ADDR_DATA0 + 8'd36, 1'b0));
+    void'(bus.add(ADDR_STATUS, 1'b0));
+    fork
+      bus.run();
+      begin
+        while (bus.transfers[index].address_time == 0.0)
+          @(posedge fabric_clk);
+        repeat (2) @(posedge fabric_clk);
+        fabric_mid();
+        fabric_rst_n = 1'b0;
+        repeat (2) @(posedge fabric_clk);
+        fabric_mid(0.6);
+        fabric_rst_n = 1'b1;
+      end
+    join
+    expect_transfer(0, 1'b0, "DATA9 write before the fabric reset");
+    if (!bus.transfers[index].done || bus.transfers[index].error)
+      fail("neighbour transfer across the fabric reset did not end OKAY");
+    if (!bus.transfers[2].done || !bus.transfers[2].error || bus.transfers[2].waits != ERROR_WAITS - 1)
+      fail($sformatf("address phase in the first ERROR cycle after the fabric reset: error %b after %0d wait states, expected ERROR after %0d",
+                     bus.transfers[2].error, bus.transfers[2].waits, ERROR_WAITS - 1));
+    expect_transfer(3, 1'b0, "DATA9 read after the fabric reset");
+    if (bus.transfers[3].read_data !== 32'h5151_0009)
+      fail($sformatf("DATA9 reads %h after a write that ended in ERROR, expected 51510009", bus.transfers[3].read_data));
+    expect_transfer(4, 1'b0, "STATUS read after the fabric reset");
+    if (bus.transfers[4].read_data[2] !== 1'b1 || bus.transfers[4].read_data[31:16] !== 16'h0)
+      fail($sformatf("STATUS %h just after the fabric reset: expected the hold and no OKAY commits",
+                     bus.transfers[4].read_data));
   endtask
   // ===========================================================================
   // Format edges and tree selection
@@ -1675,6 +1771,359 @@ module anshan_pcl_tb;
     tag_bits();
   endtask
 
+  // ===========================================================================
+  // Every slice at every level
+  // ===========================================================================
+  // Tree 0 of each partition is a path of eight nodes at index 0. Set c gives
+  // level L the slice code (L + c) % 10, and set 10 gives codes 10 to 15,
+  // which all select slice 9. A key aimed at level L goes left above it, and
+  // at L takes the left path to a full leaf or the right child, a leaf too
+  // short for the lane that its zone picks. Zones differ per partition, so
+  // one partition decides each key.
+  localparam int SLICE_SETS   = 11;
+  localparam int SLICE_BUCKET = 50;
+  localparam int PREFIX_ANY   = 60;
+  localparam int PREFIX_ZONED = 61;
+
+  function automatic int slice_code(int level, int set);
+    return (set < 10) ? (level + set) % 10 : 10 + level % 6;
+  endfunction
+
+  function automatic int aimed_zone(int partition, int level);
+    return 8 * partition + ((level < LEVELS - 1) ? 7 - level : 6);
+  endfunction
+
+  // Slice 9 holds the protocol, zone and flags, so its threshold carries the
+  // aimed zone, and the protocol byte falls with the level.
+  function automatic logic [31:0] slice_threshold(int partition, int level, int code);
+    if (code >= 9)
+      return {8'h00, 8'(200 - 16 * level), 8'(aimed_zone(partition, level)), 8'h80};
+    return standard_threshold(partition, 0, level);
+  endfunction
+
+  function automatic logic [311:0] slice_key(int partition, int level, int code, logic [31:0] value);
+    logic [31:0] slices[9];
+    logic [23:0] low;
+    foreach (slices[index])
+      slices[index] = 32'h1000_0000;
+    low = {8'h00, 8'(aimed_zone(partition, level)), 8'($urandom)};
+    if (code >= 9)
+      low = value[23:0];
+    else
+      slices[code] = value;
+    return {slices[0], slices[1], slices[2], slices[3], slices[4], slices[5], slices[6], slices[7], slices[8], low};
+  endfunction
+
+  function automatic int slice_rule_number(int partition, int lane);
+    return 400 + 8 * partition + lane;
+  endfunction
+
+  task automatic write_slice_set(int set);
+    for (int partition = 0; partition < PARTS; partition++)
+      for (int level = 0; level < LEVELS; level++) begin
+        logic [13:0] left;
+        logic [13:0] right;
+        int          code;
+        code  = slice_code(level, set);
+        left  = (level < LEVELS - 1) ? child_node(0) : child_leaf(SLICE_BUCKET, 8);
+        right = child_leaf(SLICE_BUCKET, (level < LEVELS - 1) ? 7 - level : 5);
+        write_table(node_target(partition, level, 0),
+                    node_word(slice_threshold(partition, level, code), code, left, right));
+      end
+  endtask
+
+  // Each threshold bit flipped, one below and the threshold itself. Slice 9
+  // has no key bits above 23, and its zone byte stays as aimed.
+  task automatic slice_keys(int set);
+    for (int partition = 0; partition < PARTS; partition++)
+      for (int level = 0; level < LEVELS; level++) begin
+        int          code;
+        logic [31:0] threshold;
+        code      = slice_code(level, set);
+        threshold = slice_threshold(partition, level, code);
+        push_key(slice_key(partition, level, code, threshold - 32'd1));
+        push_key(slice_key(partition, level, code, threshold));
+        if (set == SLICE_SETS - 1)
+          continue;
+        for (int position = 0; position < 32; position++)
+          if (code < 9 || position < 8 || (position >= 16 && position < 24))
+            push_key(slice_key(partition, level, code, threshold ^ (32'h1 << position)));
+      end
+    keys.wait_empty();
+    drain();
+  endtask
+
+  task automatic slice_sweep();
+    for (int partition = 0; partition < PARTS; partition++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        add_write(rule_target(partition, SLICE_BUCKET, lane),
+                  rule_word(zone_rule(slice_rule_number(partition, lane), 8 * partition + lane)));
+        add_write(action_target(slice_rule_number(partition, lane)),
+                  384'(action_value(slice_rule_number(partition, lane))));
+      end
+    add_write(default_target(), 384'(DEFAULT_ACTION));
+    load_tables();
+
+    for (int set = 0; set < SLICE_SETS; set++) begin
+      write_slice_set(set);
+      if (set == 0)
+        for (int partition = 0; partition < PARTS; partition++)
+          write_table(root_target(partition, 0), root_word(1'b1, child_node(0), slice_rule_number(partition, 0)));
+      slice_keys(set);
+    end
+  endtask
+
+  // ===========================================================================
+  // Prefix lengths
+  // ===========================================================================
+  // Every lane of every partition holds a rule on both full base addresses.
+  // With any zone, a key one bit off either address must miss in all 32
+  // lanes at once. With a zone per lane, the exact key must hit each lane on
+  // its own.
+  function automatic rule_fields_t prefix_rule(int partition, int lane, bit zoned);
+    rule_fields_t rule;
+    rule                    = zoned ? zone_rule(slice_rule_number(partition, lane), 8 * partition + lane) :
+                                      rule_any(slice_rule_number(partition, lane));
+    rule.source             = SOURCE_BASE;
+    rule.source_length      = 8'd128;
+    rule.destination        = DESTINATION_BASE;
+    rule.destination_length = 8'd128;
+    return rule;
+  endfunction
+
+  function automatic logic [311:0] prefix_key(logic [127:0] source, logic [127:0] destination, int zone);
+    return make_key(source, destination, 16'($urandom), 16'($urandom), 8'($urandom), 8'(zone), 8'($urandom));
+  endfunction
+
+  task automatic prefix_sweep();
+    for (int partition = 0; partition < PARTS; partition++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_table(rule_target(partition, PREFIX_ANY, lane), rule_word(prefix_rule(partition, lane, 1'b0)));
+        write_table(rule_target(partition, PREFIX_ZONED, lane), rule_word(prefix_rule(partition, lane, 1'b1)));
+      end
+
+    for (int partition = 0; partition < PARTS; partition++)
+      write_table(root_target(partition, 0),
+                  root_word(1'b1, child_leaf(PREFIX_ANY, 8), slice_rule_number(partition, 0)));
+    push_key(prefix_key(SOURCE_BASE, DESTINATION_BASE, $urandom_range(0, 255)));
+    for (int position = 0; position < 128; position++) begin
+      push_key(prefix_key(SOURCE_BASE ^ (128'h1 << position), DESTINATION_BASE, $urandom_range(0, 255)));
+      push_key(prefix_key(SOURCE_BASE, DESTINATION_BASE ^ (128'h1 << position), $urandom_range(0, 255)));
+    end
+    keys.wait_empty();
+    drain();
+
+    for (int partition = 0; partition < PARTS; partition++)
+      write_table(root_target(partition, 0),
+                  root_word(1'b1, child_leaf(PREFIX_ZONED, 8), slice_rule_number(partition, 0)));
+    for (int zone = 0; zone < 8 * PARTS; zone++) begin
+      push_key(prefix_key(SOURCE_BASE, DESTINATION_BASE, zone));
+      push_key(prefix_key(SOURCE_BASE ^ (128'h1 << $urandom_range(0, 127)), DESTINATION_BASE, zone));
+      push_key(prefix_key(SOURCE_BASE, DESTINATION_BASE ^ (128'h1 << $urandom_range(0, 127)), zone));
+    end
+    keys.wait_empty();
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Field compares
+  // ===========================================================================
+  // Every lane holds the same rule on ports, protocol, zone and all flags.
+  // The exact key hits, and a key one bit or one step outside any field must
+  // miss in all 32 lanes at once.
+  localparam int          FIELD_BUCKET     = 62;
+  localparam logic [15:0] SOURCE_PORT_LOW  = 16'h5a5a;
+  localparam logic [15:0] SOURCE_PORT_HIGH = 16'ha5a5;
+  localparam logic [15:0] DEST_PORT_LOW    = 16'h3c3c;
+  localparam logic [15:0] DEST_PORT_HIGH   = 16'hc3c3;
+  localparam logic [7:0]  FIELD_PROTOCOL   = 8'h5a;
+  localparam logic [7:0]  FIELD_ZONE       = 8'ha5;
+  localparam logic [7:0]  FIELD_FLAGS      = 8'h96;
+
+  function automatic rule_fields_t field_rule(int partition, int lane);
+    rule_fields_t rule;
+    rule                       = zone_rule(slice_rule_number(partition, lane), FIELD_ZONE);
+    rule.source_port_low       = SOURCE_PORT_LOW;
+    rule.source_port_high      = SOURCE_PORT_HIGH;
+    rule.destination_port_low  = DEST_PORT_LOW;
+    rule.destination_port_high = DEST_PORT_HIGH;
+    rule.protocol_any          = 1'b0;
+    rule.protocol              = FIELD_PROTOCOL;
+    rule.flags_value           = FIELD_FLAGS;
+    rule.flags_mask            = 8'hff;
+    return rule;
+  endfunction
+
+  function automatic void field_key(logic [15:0] source_port, logic [15:0] destination_port, logic [7:0] protocol,
+                                    logic [7:0] zone, logic [7:0] flags);
+    push_key(make_key(random_address(), random_address(), source_port, destination_port, protocol, zone, flags));
+  endfunction
+
+  // Ports one step outside the range, and one bit below the low end or above
+  // the high end wherever a single bit can do that
+  function automatic void port_keys(bit source, logic [15:0] low, logic [15:0] high);
+    logic [15:0] outside[$];
+    outside = '{low - 16'd1, high + 16'd1};
+    for (int position = 0; position < 16; position++) begin
+      if (low[position])
+        outside.push_back(low ^ (16'h1 << position));
+      if (!high[position])
+        outside.push_back(high ^ (16'h1 << position));
+    end
+    foreach (outside[index])
+      if (source)
+        field_key(outside[index], DEST_PORT_LOW, FIELD_PROTOCOL, FIELD_ZONE, FIELD_FLAGS);
+      else
+        field_key(SOURCE_PORT_HIGH, outside[index], FIELD_PROTOCOL, FIELD_ZONE, FIELD_FLAGS);
+  endfunction
+
+  task automatic field_sweep();
+    for (int partition = 0; partition < PARTS; partition++)
+      for (int lane = 0; lane < LANES; lane++)
+        write_table(rule_target(partition, FIELD_BUCKET, lane), rule_word(field_rule(partition, lane)));
+    for (int partition = 0; partition < PARTS; partition++)
+      write_table(root_target(partition, 0),
+                  root_word(1'b1, child_leaf(FIELD_BUCKET, 8), slice_rule_number(partition, 0)));
+
+    field_key(SOURCE_PORT_LOW, DEST_PORT_HIGH, FIELD_PROTOCOL, FIELD_ZONE, FIELD_FLAGS);
+    field_key(SOURCE_PORT_HIGH, DEST_PORT_LOW, FIELD_PROTOCOL, FIELD_ZONE, FIELD_FLAGS);
+    for (int position = 0; position < 8; position++) begin
+      field_key(SOURCE_PORT_LOW, DEST_PORT_LOW, FIELD_PROTOCOL ^ (8'h1 << position), FIELD_ZONE, FIELD_FLAGS);
+      field_key(SOURCE_PORT_LOW, DEST_PORT_LOW, FIELD_PROTOCOL, FIELD_ZONE ^ (8'h1 << position), FIELD_FLAGS);
+      field_key(SOURCE_PORT_LOW, DEST_PORT_LOW, FIELD_PROTOCOL, FIELD_ZONE, FIELD_FLAGS ^ (8'h1 << position));
+    end
+    port_keys(1'b1, SOURCE_PORT_LOW, SOURCE_PORT_HIGH);
+    port_keys(1'b0, DEST_PORT_LOW, DEST_PORT_HIGH);
+    keys.wait_empty();
+    drain();
+  endtask
+
+  task automatic test_compares();
+    slice_sweep();
+    prefix_sweep();
+    field_sweep();
+  endtask
+
+  // ===========================================================================
+  // Test mode
+  // ===========================================================================
+  // Tree 0 of each partition is a path of eight nodes that split on the port
+  // slice, with thresholds halving by level, so a key reaches the right child
+  // of the level it aims at. That child is a leaf whose lane count reaches
+  // the lane of the same number, and each lane's rule needs both full base
+  // addresses and the zone of its partition and lane. Rule numbers spread
+  // over all four action banks.
+  localparam int MODE_BUCKET = 90;
+
+  function automatic int mode_rule_number(int partition, int lane, int version = 0);
+    return 2048 * (lane / 2) + 16 * partition + lane + 200 * version;
+  endfunction
+
+  function automatic logic [31:0] mode_threshold(int level);
+    return 32'h8000_0000 >> level;
+  endfunction
+
+  function automatic rule_fields_t mode_rule(int partition, int lane, int version = 0);
+    rule_fields_t rule;
+    rule                    = zone_rule(mode_rule_number(partition, lane, version), 8 * partition + lane);
+    rule.source             = SOURCE_BASE ^ 128'(version);
+    rule.source_length      = 8'd128;
+    rule.destination        = DESTINATION_BASE ^ 128'(version);
+    rule.destination_length = 8'd128;
+    return rule;
+  endfunction
+
+  function automatic logic [63:0] mode_node(int level, bit emptied);
+    logic [13:0] left;
+    logic [13:0] right;
+    left  = (level < LEVELS - 1) ? child_node(0) : child_empty();
+    right = emptied ? child_empty() : child_leaf(MODE_BUCKET, level + 1);
+    return node_word(mode_threshold(level), 8, left, right);
+  endfunction
+
+  function automatic void mode_roots();
+    for (int partition = 0; partition < PARTS; partition++)
+      add_write(root_target(partition, 0), root_word(1'b1, child_node(0), mode_rule_number(partition, 0)));
+    add_write(default_target(), 384'(DEFAULT_ACTION));
+  endfunction
+
+  task automatic mode_probe();
+    for (int partition = 0; partition < PARTS; partition++)
+      for (int level = 0; level < LEVELS; level++)
+        push_key(make_key(SOURCE_BASE, DESTINATION_BASE, mode_threshold(level) >> 16, 16'($urandom), 8'($urandom),
+                          8'(8 * partition + level), 8'($urandom)));
+    keys.wait_empty();
+    drain();
+  endtask
+
+  // Both resets are held while test_mode changes
+  task automatic change_mode(bit mode);
+    assert_core_reset();
+    fabric_mid();
+    fabric_rst_n = 1'b0;
+    core_cycles(8);
+    test_mode = mode;
+    core_cycles(4);
+    release_core_reset();
+    fabric_mid();
+    fabric_rst_n = 1'b1;
+    core_cycles(RESET_EFFECT_EDGES + 1);
+    forget_dropped();
+    okay_base           = okay_count;
+    staged_target_known = 1'b0;
+    wait_hold_over();
+    wait_key_ready();
+  endtask
+
+  // The commit completes as usual, but no memory may take the write
+  task automatic commit_not_made(logic [31:0] target, logic [383:0] data);
+    int index;
+    int id;
+    bit error;
+    int waits;
+    bus.clear();
+    index = queue_commit(target, data);
+    id    = begin_write(target, data, $realtime, cycle);
+    bus.run();
+    finish_commit(id, index, 0.0, error, waits);
+    if (error)
+      fail($sformatf("commit of target %h in test mode ended in ERROR", target));
+    drop_write(id);
+  endtask
+
+  task automatic test_test_mode();
+    for (int partition = 0; partition < PARTS; partition++) begin
+      for (int level = 0; level < LEVELS; level++)
+        add_write(node_target(partition, level, 0), mode_node(level, 1'b0));
+      for (int lane = 0; lane < LANES; lane++) begin
+        add_write(rule_target(partition, MODE_BUCKET, lane), rule_word(mode_rule(partition, lane)));
+        add_write(action_target(mode_rule_number(partition, lane)),
+                  384'(action_value(mode_rule_number(partition, lane))));
+      end
+    end
+    mode_roots();
+    load_tables();
+    mode_probe();
+
+    // Node, rule and action writes that the probe would see if made
+    change_mode(1'b1);
+    for (int partition = 0; partition < PARTS; partition++) begin
+      for (int level = 0; level < LEVELS; level++)
+        commit_not_made(node_target(partition, level, 0), mode_node(level, 1'b1));
+      for (int lane = 0; lane < LANES; lane++)
+        commit_not_made(rule_target(partition, MODE_BUCKET, lane), rule_word(mode_rule(partition, lane, 1)));
+    end
+    for (int bank = 0; bank < 4; bank++)
+      commit_not_made(action_target(mode_rule_number(bank, 2 * bank)),
+                      384'(action_value(mode_rule_number(bank, 2 * bank), 1)));
+    check_status(1'b1, 1'b0);
+
+    change_mode(1'b0);
+    mode_roots();
+    load_tables();
+    mode_probe();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Power-up and run control
   // ---------------------------------------------------------------------------
@@ -1733,6 +2182,7 @@ module anshan_pcl_tb;
     case (test)
       "bus_errors", "core_held": watchdog_ns = 5000.0;
       "workload":                watchdog_ns = 25000.0;
+      "compares":                watchdog_ns = 70000.0;
       default:                   watchdog_ns = 45000.0;
     endcase
     fork
@@ -1762,6 +2212,8 @@ module anshan_pcl_tb;
   initial begin wait (started); if (test == "fabric_reset") begin known = 1; test_fabric_reset();        finished = 1; end end
   initial begin wait (started); if (test == "core_held")    begin known = 1; test_core_held();           finished = 1; end end
   initial begin wait (started); if (test == "bus_errors")   begin known = 1; test_bus_errors();          finished = 1; end end
+  initial begin wait (started); if (test == "compares")     begin known = 1; test_compares();            finished = 1; end end
+  initial begin wait (started); if (test == "test_mode")    begin known = 1; test_test_mode();           finished = 1; end end
 
   initial begin
     wait (started);

@@ -1,5 +1,5 @@
 // ============================================================================
-// pcl_tb_ahb_master.sv : AHB-Lite master with pipelined transfer list
+// pcl_tb_ahb_master.sv : AHB-Lite master, bus and neighbour slave
 // ============================================================================
 `timescale 1ns/1ps
 
@@ -11,6 +11,8 @@ module pcl_tb_ahb_master (
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
+  output logic        hready,
+  output logic        slave_phase,
   input  logic        hreadyout,
   input  logic        hresp,
   input  logic [31:0] hrdata
@@ -27,6 +29,9 @@ module pcl_tb_ahb_master (
     logic [2:0]  size;
     logic [1:0]  trans;
     bit          select;
+    bit          neighbour;
+    int          neighbour_waits;
+    bit          until_error;
     int          gap;
     realtime     not_before;
     bit          done;
@@ -38,6 +43,26 @@ module pcl_tb_ahb_master (
   } transfer_t;
 
   transfer_t transfers[$];
+
+  // ---------------------------------------------------------------------------
+  // Neighbour slave
+  // ---------------------------------------------------------------------------
+  // A second slave shares the bus. While it owns the data phase, hready
+  // follows its ready and not the block's hreadyout. With until_error it
+  // ends its data phase in the first cycle in which the block shows the
+  // first cycle of an ERROR response, which after a fabric reset is a cycle
+  // in which the block takes no transfer of its own.
+  bit neighbour_owner       = 1'b0;
+  bit neighbour_count_ready = 1'b1;
+  bit neighbour_until_error = 1'b0;
+  int neighbour_left        = 0;
+  bit neighbour_ready;
+
+  assign neighbour_ready = neighbour_until_error ? (hresp === 1'b1 && hreadyout === 1'b0) : neighbour_count_ready;
+  assign hready          = neighbour_owner ? neighbour_ready : hreadyout;
+  assign slave_phase     = !neighbour_owner;
+
+  localparam logic [31:0] NEIGHBOUR_DATA = 32'h6e65_6967;
 
   initial begin
     hsel   = 1'b0;
@@ -66,10 +91,20 @@ module pcl_tb_ahb_master (
     transfer.size       = size;
     transfer.trans      = trans;
     transfer.select     = select;
+    transfer.neighbour  = 1'b0;
     transfer.gap        = gap;
     transfer.not_before = not_before;
     transfers.push_back(transfer);
     return transfers.size() - 1;
+  endfunction
+
+  function automatic int add_neighbour(logic [7:0] address, bit write, int waits, bit until_error = 1'b0);
+    int index;
+    index = add(address, write, 32'h0bad_0bad, 0, 3'd2, HTRANS_NONSEQ, 1'b0);
+    transfers[index].neighbour       = 1'b1;
+    transfers[index].neighbour_waits = waits;
+    transfers[index].until_error     = until_error;
+    return index;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -77,19 +112,35 @@ module pcl_tb_ahb_master (
   // ---------------------------------------------------------------------------
   // Inputs are driven a quarter period after the rising edge and outputs are
   // sampled at three quarters, so a zero-delay model and a netlist see the
-  // same values. A data phase completes at the next edge when hreadyout is
+  // same values. A data phase completes at the next edge when hready is
   // high at the sample point.
   task automatic engine();
     int next;
     int open;
     int idle;
     int driving;
+    bit taken;
     next    = 0;
     open    = -1;
     idle    = 0;
+    taken   = 1'b0;
     while (next < transfers.size() || open >= 0) begin
       @(posedge fabric_clk);
       #(period * 0.25);
+
+      // Data phase owner for this cycle
+      if (taken) begin
+        neighbour_owner = open >= 0 && transfers[open].neighbour;
+        if (neighbour_owner) begin
+          neighbour_until_error = transfers[open].until_error;
+          neighbour_left        = transfers[open].neighbour_waits;
+        end
+      end else if (neighbour_owner && neighbour_left > 0) begin
+        neighbour_left--;
+      end
+      neighbour_count_ready = neighbour_left == 0;
+      if (!neighbour_owner)
+        neighbour_until_error = 1'b0;
 
       driving = -1;
       if (next < transfers.size() && idle >= transfers[next].gap && $realtime >= transfers[next].not_before)
@@ -109,14 +160,16 @@ module pcl_tb_ahb_master (
         hwdata = transfers[open].write_data;
 
       #(period * 0.5);
-      if (hreadyout === 1'b1) begin
+      taken = 1'b0;
+      if (hready === 1'b1) begin
         if (open >= 0) begin
           transfers[open].done      = 1'b1;
-          transfers[open].error     = hresp;
-          transfers[open].read_data = hrdata;
+          transfers[open].error     = neighbour_owner ? 1'b0 : hresp;
+          transfers[open].read_data = neighbour_owner ? NEIGHBOUR_DATA : hrdata;
           transfers[open].done_time = $realtime + period * 0.25;
         end
-        open = -1;
+        open  = -1;
+        taken = 1'b1;
         if (driving >= 0) begin
           transfers[driving].address_time = $realtime + period * 0.25;
           open = driving;

@@ -12,6 +12,7 @@ module pcl_tb_checkers (
   input  logic res_valid,
   input  logic ahb_hreadyout,
   input  logic ahb_hresp,
+  input  logic slave_phase,
   input  bit   armed
 );
 
@@ -139,9 +140,11 @@ module pcl_tb_checkers (
   // ---------------------------------------------------------------------------
   // Two-cycle ERROR response
   // ---------------------------------------------------------------------------
+  // A first ERROR cycle that falls in the neighbour's data phase is not on the
+  // bus, and the slave repeats it when an address phase arrives then.
   property error_second_cycle;
     @(posedge fabric_clk) disable iff (!armed || fabric_rst_n !== 1'b1)
-      (!ahb_hreadyout && ahb_hresp) |=> (ahb_hreadyout && ahb_hresp);
+      (slave_phase && !ahb_hreadyout && ahb_hresp) |=> (ahb_hreadyout && ahb_hresp);
   endproperty
 
   property error_first_cycle;

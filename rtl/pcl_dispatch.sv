@@ -166,14 +166,14 @@ module pcl_dispatch
 
   write_spacing : assert property (
     @(posedge clk) disable iff (srst_n !== 1'b1)
-    write_slot |-> !(|write_history)
+    write_slot && $past(srst_n, 10) === 1'b1 |-> !(|write_history)
   );
 
   // The last history bit is the dispatch register as it was after edge D
   // when the request is taken at edge D+R.
   round_two_offset : assert property (
     @(posedge clk) disable iff (srst_n !== 1'b1)
-    r2_valid |-> lookup_history[R-2]
+    r2_valid && $past(srst_n, 10) === 1'b1 |-> lookup_history[R-2]
   );
 
 endmodule

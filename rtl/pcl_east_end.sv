@@ -410,17 +410,17 @@ module pcl_east_end
   // ---------------------------------------------------------------------------
   write_data_stable : assert property (
     @(posedge clk) disable iff (srst_n !== 1'b1)
-    write_capture |-> !write_pending
+    write_capture && $past(srst_n, 10) === 1'b1 |-> !write_pending
   );
 
   write_owns_stage : assert property (
     @(posedge clk) disable iff (srst_n !== 1'b1)
-    write_fire |-> !(b_valid && b_hit)
+    write_fire && $past(srst_n, 10) === 1'b1 |-> !(b_valid && b_hit)
   );
 
   round_two_matches_hold : assert property (
     @(posedge clk) disable iff (srst_n !== 1'b1)
-    (a_valid && a_round2) == held_sent[HOLD_DEPTH-1]
+    $past(srst_n, 10) === 1'b1 |-> (a_valid && a_round2) == held_sent[HOLD_DEPTH-1]
   );
 
 endmodule

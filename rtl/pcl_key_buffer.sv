@@ -77,9 +77,11 @@ module pcl_key_buffer
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The reset register starts random in a two-state run, so the check also
+  // waits until the reset was high ten samples ago.
   pointer_one_hot : assert property (
     @(posedge clk) disable iff (srst_n !== 1'b1)
-    $onehot(write_sel)
+    $past(srst_n, 10) === 1'b1 |-> $onehot(write_sel)
   );
 
 endmodule

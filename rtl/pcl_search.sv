@@ -173,9 +173,12 @@ module pcl_search
     end
   end
 
+  // The reset registers start random in a two-state run, and partition 3
+  // sees the first reset through eight of them, so the check also waits
+  // until the reset was high ten samples ago.
   write_data_held : assert property (
-    @(posedge core_clk) disable iff (!edge_srst_n)
-    $changed(write_data) |-> !(|load_history[WRITE_GAP-1:1])
+    @(posedge core_clk) disable iff (edge_srst_n !== 1'b1)
+    $changed(write_data) && $past(edge_srst_n, 10) === 1'b1 |-> !(|load_history[WRITE_GAP-1:1])
   );
 
   // ---------------------------------------------------------------------------

@@ -97,8 +97,9 @@ pcl_search_synth: $(PART_BUILD)/1_synth.v
 # Layout stages
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before and saves NAME.odb and
-# NAME.def in the build folder. Placement is timed at ss; the stages from the
-# clock tree on load ff as well, for hold.
+# NAME.def in the build folder. Placement is timed at ss; the clock tree and
+# routing stages load ff as well, for hold. The setup repair on the routed
+# database loads ss alone, as sign-off times it.
 # Usage: $(call layout_stage,NAME,SCRIPT,INPUT,OTHER_FILES,CORNERS)
 define layout_stage
 $(PART_BUILD)/$(1).stamp: $(3) FORCE
@@ -120,15 +121,16 @@ $(eval $(call layout_stage,10_detail_place,$(PART_FLOW)/detail_place.tcl,$(PART_
 $(eval $(call layout_stage,11_cts,$(PART_FLOW)/cts.tcl,$(PART_BUILD)/10_detail_place.odb,$(TOOL_HOOKS)/clock_tree.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
 $(eval $(call layout_stage,12_global_route,$(PART_FLOW)/global_route.tcl,$(PART_BUILD)/11_cts.odb,$(TOOL_HOOKS)/hold_repair.tcl,ss ff))
 $(eval $(call layout_stage,13_detail_route,$(PART_FLOW)/detail_route.tcl,$(PART_BUILD)/12_global_route.odb,,ss ff))
-$(eval $(call layout_stage,14_eco,$(PART_FLOW)/eco.tcl,$(PART_BUILD)/13_detail_route.odb,$(PART_BUILD)/13_detail_route.spef $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
-$(eval $(call layout_stage,15_final,$(PART_FLOW)/final.tcl,$(PART_BUILD)/14_eco.odb,,ss ff))
+$(eval $(call layout_stage,14_eco_setup,$(PART_FLOW)/eco_setup.tcl,$(PART_BUILD)/13_detail_route.odb,$(PART_BUILD)/13_detail_route.spef $(FLOW_COMMON)/eco.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss))
+$(eval $(call layout_stage,15_eco_hold,$(PART_FLOW)/eco_hold.tcl,$(PART_BUILD)/14_eco_setup.odb,$(PART_BUILD)/14_eco_setup.spef $(FLOW_COMMON)/eco.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
+$(eval $(call layout_stage,16_final,$(PART_FLOW)/final.tcl,$(PART_BUILD)/15_eco_hold.odb,,ss))
 
 pcl_search_floorplan: $(PART_BUILD)/4_pdn.odb
 pcl_search_place: $(PART_BUILD)/10_detail_place.odb
 pcl_search_cts: $(PART_BUILD)/11_cts.odb
 pcl_search_route: $(PART_BUILD)/13_detail_route.odb
-pcl_search_eco: $(PART_BUILD)/14_eco.odb
-pcl_search_final: $(PART_BUILD)/15_final.odb $(PART_BUILD)/15_final.gds
+pcl_search_eco: $(PART_BUILD)/15_eco_hold.odb
+pcl_search_final: $(PART_BUILD)/16_final.odb $(PART_BUILD)/16_final.gds
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -144,9 +146,9 @@ STREAM        = $(LAYOUT_PYTHON) $(FLOW_COMMON)/stream.py --tech $(PLATFORM)/KLa
                 $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEF),--lef $(lef)) \
                 $(foreach gds,$(KIT_CELL_GDS),--cells $(gds)) --empty fakeram
 
-$(PART_BUILD)/15_final.gds: $(PART_BUILD)/15_final.odb $(FLOW_COMMON)/stream.py
+$(PART_BUILD)/16_final.gds: $(PART_BUILD)/16_final.odb $(FLOW_COMMON)/stream.py
 	@echo "stream: $(PART)"
-	@$(STREAM) --def $(PART_BUILD)/15_final.def --gds $@ --top $(PART) \
+	@$(STREAM) --def $(PART_BUILD)/16_final.def --gds $@ --top $(PART) \
 	     $(foreach macro,$(PART_MACROS),--lef $(PLATFORM)/lef/$(macro).lef) > $(PART_BUILD)/logs/stream.log 2>&1 \
 	 || { tail -20 $(PART_BUILD)/logs/stream.log; rm -f $@; exit 1; }
 
@@ -154,7 +156,7 @@ $(PART_BUILD)/15_final.gds: $(PART_BUILD)/15_final.odb $(FLOW_COMMON)/stream.py
 # Pictures
 # -----------------------------------------------------------------------------
 PART_PICTURES := $(PART_BUILD)/pictures/2_floorplan.png $(PART_BUILD)/pictures/10_detail_place.png \
-                 $(PART_BUILD)/pictures/15_final.png
+                 $(PART_BUILD)/pictures/16_final.png
 
 $(PART_BUILD)/pictures/%.png.stamp: $(PART_BUILD)/%.odb FORCE
 	$(call content_stamp,$(PART_BUILD)/$*.def $(FLOW_COMMON)/picture.tcl $(FLOW_COMMON)/platform.tcl,$(PART_MACROS))
@@ -173,7 +175,7 @@ pcl_search_pictures: $(PART_PICTURES)
 # The timing views come from the constraints without their driving cells,
 # because a driving cell on the clock port would enter every arc. One corner
 # is loaded per session.
-PART_ABSTRACT_FROM := 15_final
+PART_ABSTRACT_FROM := 16_final
 PART_ABSTRACT      := $(PART_BUILD)/abstract
 PART_VIEW_SDC      := $(PART_ABSTRACT)/sdc/$(notdir $(PART_SDC))
 PART_VIEWS         := $(PART_ABSTRACT)/$(PART).lef \

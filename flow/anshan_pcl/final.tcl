@@ -2,25 +2,25 @@
 # final.tcl : hand-off netlist, parasitics and timing of the top
 # =============================================================================
 
+# The stage is timed at one corner, as sign-off times each.
+
 source [file dirname [info script]]/setup.tcl
 
-open_top_stage 14_eco
+open_top_stage 15_eco_hold
 set ::clock_tree_built 1
 apply_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-save_stage 15_final
+save_stage 16_final
 
 # -----------------------------------------------------------------------------
 # Netlist and parasitics
 # -----------------------------------------------------------------------------
 # Fillers and taps have no logic and stay out of the netlist.
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $::env(RESULTS)/15_final.v
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $::env(RESULTS)/16_final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS)/15_final.spef
-foreach corner $corners {
-    read_spef -corner $corner $::env(RESULTS)/15_final.spef
-}
+write_spef $::env(RESULTS)/16_final.spef
+read_spef $::env(RESULTS)/16_final.spef
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -64,7 +64,8 @@ anshan_pcl_synth: $(TOP_BUILD)/1_synth.v
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before and saves NAME.odb and
 # NAME.def in the build folder.
-# Placement is timed at ss; the stages from the clock tree on load ff as well.
+# Placement is timed at ss; the clock tree and routing stages load ff as well,
+# and the setup repair on the routed database ss alone.
 # Usage: $(call top_stage,NAME,SCRIPT,INPUT,OTHER_FILES,CORNERS)
 define top_stage
 $(TOP_BUILD)/$(1).stamp: $(3) $(TOP_PART_VIEWS) FORCE
@@ -87,23 +88,24 @@ $(eval $(call top_stage,10_detail_place,$(TOP_FLOW)/detail_place.tcl,$(TOP_BUILD
 $(eval $(call top_stage,11_cts,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/10_detail_place.odb,$(TOOL_HOOKS)/clock_tree.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
 $(eval $(call top_stage,12_global_route,$(TOP_FLOW)/global_route.tcl,$(TOP_BUILD)/11_cts.odb,$(TOOL_HOOKS)/hold_repair.tcl,ss ff))
 $(eval $(call top_stage,13_detail_route,$(TOP_FLOW)/detail_route.tcl,$(TOP_BUILD)/12_global_route.odb,,ss ff))
-$(eval $(call top_stage,14_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/13_detail_route.odb,$(TOP_BUILD)/13_detail_route.spef $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
-$(eval $(call top_stage,15_final,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/14_eco.odb,,ss ff))
+$(eval $(call top_stage,14_eco_setup,$(TOP_FLOW)/eco_setup.tcl,$(TOP_BUILD)/13_detail_route.odb,$(TOP_BUILD)/13_detail_route.spef $(FLOW_COMMON)/eco.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss))
+$(eval $(call top_stage,15_eco_hold,$(TOP_FLOW)/eco_hold.tcl,$(TOP_BUILD)/14_eco_setup.odb,$(TOP_BUILD)/14_eco_setup.spef $(FLOW_COMMON)/eco.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
+$(eval $(call top_stage,16_final,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/15_eco_hold.odb,,ss))
 
 anshan_pcl_floorplan: $(TOP_BUILD)/4_pdn.odb
 anshan_pcl_place: $(TOP_BUILD)/10_detail_place.odb
 anshan_pcl_cts: $(TOP_BUILD)/11_cts.odb
 anshan_pcl_route: $(TOP_BUILD)/13_detail_route.odb
-anshan_pcl_final: $(TOP_BUILD)/15_final.odb $(TOP_BUILD)/15_final.gds
+anshan_pcl_final: $(TOP_BUILD)/16_final.odb $(TOP_BUILD)/16_final.gds
 
 # -----------------------------------------------------------------------------
 # GDS
 # -----------------------------------------------------------------------------
 # The partitions take their layout from the partition's own GDS.
-$(TOP_BUILD)/15_final.gds: $(TOP_BUILD)/15_final.odb $(PART_BUILD)/15_final.gds $(FLOW_COMMON)/stream.py
+$(TOP_BUILD)/16_final.gds: $(TOP_BUILD)/16_final.odb $(PART_BUILD)/16_final.gds $(FLOW_COMMON)/stream.py
 	@echo "stream: $(TOP)"
-	@$(STREAM) --def $(TOP_BUILD)/15_final.def --gds $@ --top $(TOP) --lef $(TOP_PART_LEF) \
-	     --cells $(PART_BUILD)/15_final.gds \
+	@$(STREAM) --def $(TOP_BUILD)/16_final.def --gds $@ --top $(TOP) --lef $(TOP_PART_LEF) \
+	     --cells $(PART_BUILD)/16_final.gds \
 	     $(foreach macro,$(TOP_MACROS),--lef $(PLATFORM)/lef/$(macro).lef) > $(TOP_BUILD)/logs/stream.log 2>&1 \
 	 || { tail -20 $(TOP_BUILD)/logs/stream.log; rm -f $@; exit 1; }
 
@@ -124,7 +126,7 @@ anshan_pcl_bumps: $(TOP_BUILD)/4_pdn.odb
 # -----------------------------------------------------------------------------
 # The picture reads the partition's LEF beside the kit's.
 TOP_PICTURES := $(TOP_BUILD)/pictures/2_floorplan.png $(TOP_BUILD)/pictures/10_detail_place.png \
-                $(TOP_BUILD)/pictures/15_final.png
+                $(TOP_BUILD)/pictures/16_final.png
 
 $(TOP_BUILD)/pictures/%.stamp: $(TOP_BUILD)/%.odb FORCE
 	$(call content_stamp,$(TOP_BUILD)/$*.def $(TOP_FLOW)/picture.tcl $(FLOW_COMMON)/platform.tcl $(TOP_PART_LEF),$(TOP_MACROS))

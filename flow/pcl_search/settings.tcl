@@ -139,6 +139,10 @@ set near_side_inputs  {west_slot_* core_srst_n}
 set eco_setup_margin 10.0
 set eco_hold_margin  5.0
 
+# Input port buffers that hold repair made delay cells become this again
+# where setup needs it.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
 # =============================================================================
 # Routing
 # =============================================================================

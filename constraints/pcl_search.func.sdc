@@ -28,15 +28,15 @@ set outside [at_mean_arrival core_clk]
 
 # Slot bus, registered at the west edge of the receiving partition
 set_input_delay  {*}$outside -max  520 [get_ports west_slot_*]
-set_input_delay  {*}$outside -min   70 [get_ports west_slot_*]
+set_input_delay  {*}$outside -min   40 [get_ports west_slot_*]
 set_output_delay {*}$outside -max  220 [get_ports east_slot_*]
-set_output_delay {*}$outside -min -100 [get_ports east_slot_*]
+set_output_delay {*}$outside -min  -70 [get_ports east_slot_*]
 
 # Travelling reset, registered at the west edge beside the slot bus
 set_input_delay  {*}$outside -max  520 [get_ports core_srst_n]
-set_input_delay  {*}$outside -min   70 [get_ports core_srst_n]
+set_input_delay  {*}$outside -min   40 [get_ports core_srst_n]
 set_output_delay {*}$outside -max  220 [get_ports east_srst_n]
-set_output_delay {*}$outside -min -100 [get_ports east_srst_n]
+set_output_delay {*}$outside -min  -70 [get_ports east_srst_n]
 
 # Result chain, registered at the east edge of the receiving partition. Its
 # near side takes 30 ps more than the slot bus, moved from the far side.

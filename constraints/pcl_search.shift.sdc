@@ -28,15 +28,15 @@ set outside [at_mean_arrival core_clk]
 
 # Slot bus
 set_input_delay  {*}$outside -max 2000 [get_ports west_slot_*]
-set_input_delay  {*}$outside -min   70 [get_ports west_slot_*]
+set_input_delay  {*}$outside -min   40 [get_ports west_slot_*]
 set_output_delay {*}$outside -max 2000 [get_ports east_slot_*]
-set_output_delay {*}$outside -min -100 [get_ports east_slot_*]
+set_output_delay {*}$outside -min  -70 [get_ports east_slot_*]
 
 # Travelling reset
 set_input_delay  {*}$outside -max 2000 [get_ports core_srst_n]
-set_input_delay  {*}$outside -min   70 [get_ports core_srst_n]
+set_input_delay  {*}$outside -min   40 [get_ports core_srst_n]
 set_output_delay {*}$outside -max 2000 [get_ports east_srst_n]
-set_output_delay {*}$outside -min -100 [get_ports east_srst_n]
+set_output_delay {*}$outside -min  -70 [get_ports east_srst_n]
 
 # Result chain
 set_input_delay  {*}$outside -max 2000 [get_ports west_res_*]

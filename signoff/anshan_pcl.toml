@@ -6,8 +6,8 @@ design  = "designs/anshan_pcl.json"
 
 [files]
 synth = "build/anshan_pcl/1_synth.v"
-def   = "build/anshan_pcl/15_final.def"
-gds   = "build/anshan_pcl/15_final.gds"
+def   = "build/anshan_pcl/16_final.def"
+gds   = "build/anshan_pcl/16_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -26,7 +26,7 @@ sdc  = ["constraints/anshan_pcl.shift.sdc"]
 [[macro]]
 name = "pcl_search"
 lef  = "build/pcl_search/abstract/pcl_search.lef"
-gds  = "build/pcl_search/15_final.gds"
+gds  = "build/pcl_search/16_final.gds"
 lib  = { slow = "build/pcl_search/abstract/pcl_search_ss.lib", typical = "build/pcl_search/abstract/pcl_search_tt.lib", fast = "build/pcl_search/abstract/pcl_search_ff.lib" }
 
 [[macro]]

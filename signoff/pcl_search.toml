@@ -6,8 +6,8 @@ design  = "designs/pcl_search.json"
 
 [files]
 synth = "build/pcl_search/1_synth.v"
-def   = "build/pcl_search/15_final.def"
-gds   = "build/pcl_search/15_final.gds"
+def   = "build/pcl_search/16_final.def"
+gds   = "build/pcl_search/16_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -57,12 +57,12 @@ reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
 [[timing.port]]
 name      = ["west_slot_*", "core_srst_n"]
 modes     = ["func"]
-input_ns  = [0.070, 0.520]
+input_ns  = [0.040, 0.520]
 
 [[timing.port]]
 name      = ["east_slot_*", "east_srst_n"]
 modes     = ["func"]
-output_ns = [-0.100, 0.220]
+output_ns = [-0.070, 0.220]
 
 [[timing.port]]
 name      = ["west_res_*", "east_r2_*"]
@@ -93,12 +93,12 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["west_slot_*", "core_srst_n"]
 modes     = ["shift"]
-input_ns  = [0.070, 2.0]
+input_ns  = [0.040, 2.0]
 
 [[timing.port]]
 name      = ["east_slot_*", "east_srst_n"]
 modes     = ["shift"]
-output_ns = [-0.100, 2.0]
+output_ns = [-0.070, 2.0]
 
 [[timing.port]]
 name      = ["west_res_*", "east_r2_*"]

@@ -9,8 +9,8 @@ include tools/gatesim.mk
 # The last layout stage of each level writes its netlist. A run on other
 # netlists sets GATESIM_STAGES empty.
 GATESIM_BUILD    := $(BUILD)/gatesim_checks
-PART_SIM_NETLIST ?= $(PART_BUILD)/15_final.v
-TOP_SIM_NETLIST  ?= $(TOP_BUILD)/15_final.v
+PART_SIM_NETLIST ?= $(PART_BUILD)/16_final.v
+TOP_SIM_NETLIST  ?= $(TOP_BUILD)/16_final.v
 GATESIM_STAGES   ?= pcl_search_final anshan_pcl_final
 
 # -----------------------------------------------------------------------------

@@ -16,12 +16,12 @@ STA_CLOCK_CORNERS := ss tt ff
 # can be named on the command line, for example
 #   make check-clock-tree STA_PART_DB=build/pcl_search/13_detail_route.odb
 # and the netlist of any stage is written by the rule further down.
-STA_PART_DB      ?= $(PART_BUILD)/15_final.odb
-STA_PART_NETLIST ?= $(PART_BUILD)/15_final.v
-STA_PART_SPEF    ?= $(PART_BUILD)/15_final.spef
-STA_TOP_DB       ?= $(TOP_BUILD)/15_final.odb
-STA_TOP_NETLIST  ?= $(TOP_BUILD)/15_final.v
-STA_TOP_SPEF     ?= $(TOP_BUILD)/15_final.spef
+STA_PART_DB      ?= $(PART_BUILD)/16_final.odb
+STA_PART_NETLIST ?= $(PART_BUILD)/16_final.v
+STA_PART_SPEF    ?= $(PART_BUILD)/16_final.spef
+STA_TOP_DB       ?= $(TOP_BUILD)/16_final.odb
+STA_TOP_NETLIST  ?= $(TOP_BUILD)/16_final.v
+STA_TOP_SPEF     ?= $(TOP_BUILD)/16_final.spef
 
 # A top without a clock tree or SPEF is timed with ideal clocks and no top
 # wires (STA_CLOCKS=ideal STA_TOP_SPEF=), and the check reports an estimate.

@@ -123,7 +123,11 @@ set hold_margin        10.0
 set clock_wire_layer  M5
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers     {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set clock_max_skew    50
+# The registers beside the pins pay the skew against the reference register
+# twice, for setup at SS and for hold at FF. A bound of 50 ps left the
+# near-side slot inputs 0.9 ps short at SS after routing (run P6), and 30 ps
+# gave them 3.5 ps to spare (run P7).
+set clock_max_skew    30
 
 # Ports whose register stands beside the pin
 set near_side_outputs {east_res_* west_r2_*}

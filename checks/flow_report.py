@@ -39,15 +39,23 @@ def main():
     parser.add_argument("--timing", required=True)
     parser.add_argument("--drc")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--judge", default="setup,hold",
+                        help="slacks to judge, for a report whose session loaded only their corner")
     arguments = parser.parse_args()
+    judged = set(arguments.judge.split(","))
+    if not judged or not judged <= {"setup", "hold"}:
+        print(f"FAIL    {arguments.level}_{arguments.stage}_report: --judge {arguments.judge} names no slack")
+        return 1
 
     waived = pending.project_keys(arguments.pending)
     failed = 0
     items = []
     try:
         slacks = worst_slacks(arguments.timing)
-        items.append(("setup", slacks["max"] >= 0.0, f"worst setup slack {slacks['max']:.1f} ps"))
-        items.append(("hold", slacks["min"] >= 0.0, f"worst hold slack {slacks['min']:.1f} ps"))
+        if "setup" in judged:
+            items.append(("setup", slacks["max"] >= 0.0, f"worst setup slack {slacks['max']:.1f} ps"))
+        if "hold" in judged:
+            items.append(("hold", slacks["min"] >= 0.0, f"worst hold slack {slacks['min']:.1f} ps"))
         if arguments.drc:
             markers = router_markers(arguments.drc)
             items.append(("router_drc", markers == 0, f"{markers} router markers"))

@@ -64,12 +64,15 @@ set_output_delay {*}$fabric_outside -max 310 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric_outside -min   0 [get_ports {scan_out[16]}]
 
 # ------------------------------------------------------------------------------
-# Scan inputs
+# Scan ports
 # ------------------------------------------------------------------------------
 # SI is not captured while scan_en is 0, and shift mode times these paths
 # against its own budget. Their hold check stays, so that repair in this mode
 # also serves shift.
 set_false_path -setup -from [get_ports scan_in*]
+# scan_out is sampled by the tester in shift mode alone, which times it
+# against its own budget.
+set_false_path -setup -to [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # Reset pins

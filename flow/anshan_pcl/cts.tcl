@@ -29,11 +29,27 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
-# Clock trees
+# Partition clock pins
 # -----------------------------------------------------------------------------
-# The partition views carry the latency of the partition's own tree, so the
-# builder drives each partition clock pin that much ahead of the top's
-# registers.
+# The partitions are fed apart from the register tree, so their clock pins
+# leave the clock net too.
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        set iterm [$inst findITerm core_clk]
+        set box   [$iterm getBBox]
+        lappend partition_pins [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}] $iterm]
+        $iterm disconnect
+    }
+}
+set partition_pins [lsort -real -index 0 $partition_pins]
+if {[llength $partition_pins] != $partitions} {
+    error "found [llength $partition_pins] partition clock pins, not $partitions"
+}
+
+# -----------------------------------------------------------------------------
+# Register trees
+# -----------------------------------------------------------------------------
 set clock_tree_options {}
 tool_hook clock_tree
 clock_tree_synthesis \
@@ -42,37 +58,115 @@ clock_tree_synthesis \
     {*}$clock_tree_options
 
 # -----------------------------------------------------------------------------
+# Partition clock feed
+# -----------------------------------------------------------------------------
+# Each partition brings its own tree, about 380 ps deep at SS, so its pin is
+# fed by a short balanced feed of its own beside the register tree: a root
+# buffer at the clock pin, a trunk buffer each way, and one buffer between
+# each pair of partitions that drives both their pins. The two are then
+# balanced by delay at the root of the earlier one, where all its sinks
+# share the delay and common path pessimism removal takes its variation
+# back. One tree over both, as the tree builder made it, reached 855 ps and
+# missed hold between its branches by 95 ps.
+proc feed_buffer {name master x y input loads} {
+    set block [ord::get_db_block]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net   [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set clock_net [[$block findBTerm core_clk] getNet]
+set roots     [lmap iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+}]
+if {[llength $roots] != 1} {
+    error "the clock pin drives [llength $roots] cells after the tree, not one root buffer"
+}
+set tree_root [lindex $roots 0]
+set port      [[$block findBTerm core_clk] getBBox]
+set root_x    [expr {[$port xCenter] / 1000.0}]
+set feed_y    [expr {[lindex $partition_pins 0 1] - $clock_feed_drop}]
+set west_x    [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 1 0]) / 2.0}]
+set east_x    [expr {([lindex $partition_pins 2 0] + [lindex $partition_pins 3 0]) / 2.0}]
+
+set feed_root  [feed_buffer clock_feed_root $clock_root_buffer $root_x $feed_y $clock_net {}]
+set root_net   [[$feed_root findITerm Y] getNet]
+set west_trunk [feed_buffer clock_feed_west_trunk $clock_feed_buffer [expr {($west_x + $root_x) / 2.0}] $feed_y \
+    $root_net {}]
+set east_trunk [feed_buffer clock_feed_east_trunk $clock_feed_buffer [expr {($east_x + $root_x) / 2.0}] $feed_y \
+    $root_net {}]
+feed_buffer clock_feed_west $clock_feed_buffer $west_x $feed_y [[$west_trunk findITerm Y] getNet] \
+    [list [lindex $partition_pins 0 2] [lindex $partition_pins 1 2]]
+feed_buffer clock_feed_east $clock_feed_buffer $east_x $feed_y [[$east_trunk findITerm Y] getNet] \
+    [list [lindex $partition_pins 2 2] [lindex $partition_pins 3 2]]
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Scan order by clock leaf
+# -----------------------------------------------------------------------------
+# Each core chain has a segment in the west region, ahead of partition 0,
+# and one in the east region, behind partition 3; the fabric chain is one
+# segment.
+source $::env(FLOW_COMMON)/scan_order.tcl
+set starts {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend starts [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set last [lindex [lsort -real -index 0 $partition_pins] end 2]
+    lappend starts [[[$last getInst] findITerm "scan_out\[$chain\]"] getNet]
+}
+lappend starts [[$block findBTerm "scan_in\[$fabric_chain\]"] getNet]
+set changes_before 0
+set changes_after  0
+set orphans {}
+foreach net $starts {
+    lassign [order_scan_segment $net] before after dropped
+    incr changes_before $before
+    incr changes_after  $after
+    lappend orphans {*}$dropped
+}
+puts "scan order: shift paths between clock leaves $changes_before before, $changes_after after;\
+ [remove_orphan_repeaters $orphans] repeaters removed"
+
+# -----------------------------------------------------------------------------
 # Action banks on the register tree
 # -----------------------------------------------------------------------------
-# Each bank takes the clock net of the nearest register in the east region.
+# Each bank's clock pin gets a buffer of its own beside it, fed from the
+# clock net of the nearest register of core_clk. Joined straight to that
+# net, the wire to the pin on the bank's far edge took 157 ps at FF.
 set registers {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
-        set clock [[$inst findITerm CLK] getNet]
-        if {$clock ne "NULL" && [string match *core_clk* [$clock getName]]} {
-            lappend registers $inst
-        }
-    }
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    lappend registers [$block findInst [get_full_name [get_cells -of_objects $pin]]]
 }
 foreach entry $bank_pins {
     lassign $entry iterm original
-    set bank [[$iterm getInst] getBBox]
-    set x [$bank xCenter]
-    set y [$bank yCenter]
+    set box [$iterm getBBox]
+    set x   [$box xCenter]
+    set y   [$box yCenter]
     set best ""
     set best_distance 1e30
     foreach register $registers {
-        set box [$register getBBox]
-        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        set register_box [$register getBBox]
+        set distance [expr {abs([$register_box xCenter] - $x) + abs([$register_box yCenter] - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $register
         }
     }
-    $iterm connect [[$best findITerm CLK] getNet]
-    puts "bank [[$iterm getInst] getName]: clock from [$best getName],\
- [format %.1f [expr {$best_distance / 1000.0}]] um away"
+    set bank [[$iterm getInst] getName]
+    feed_buffer clock_bank_[regsub -all {\W+} $bank _] $bank_clock_buffer \
+        [expr {$x / 1000.0 - $bank_clock_offset}] [expr {$y / 1000.0}] [[$best findITerm CLK] getNet] [list $iterm]
+    puts "bank $bank: clock from the net of [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -82,6 +176,83 @@ read_sdc $::env(SDC)
 source $::env(FLOW_COMMON)/derates.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Top registers against the partitions' registers
+# -----------------------------------------------------------------------------
+# The partition's own latency is read from its timing view: the midpoint of
+# its earliest and latest register, at the slew that reaches its pin. Delay
+# buffers go in at the root of the register tree or of the partition feed,
+# whichever is earlier, until the top's mean register arrival is within half
+# a buffer of the partitions'.
+proc view_latency {view slew} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set sum 0.0
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $kind;\\s*cell_rise\\((\\w+)\\)\\s*\\S\\s*values\\(\"(\[^\"\]*)\"\\)" \
+                 $text -> template values]
+            || ![regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]*)\"\\)" \
+                 $text -> index]} {
+            error "$view has no $kind table for its clock pin"
+        }
+        set index  [split $index ,]
+        set values [split $values ,]
+        set value  [lindex $values end]
+        for {set i 1} {$i < [llength $index]} {incr i} {
+            if {$slew <= [lindex $index $i]} {
+                set x0 [lindex $index [expr {$i - 1}]]
+                set x1 [lindex $index $i]
+                set y0 [lindex $values [expr {$i - 1}]]
+                set y1 [lindex $values $i]
+                set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+                break
+            }
+        }
+        set sum [expr {$sum + $value}]
+    }
+    return [expr {$sum / 2.0}]
+}
+
+proc partition_pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Midpoint of the early and late arrival at each partition clock pin, at one
+# corner, read from the arrival report as the sign-off procedures read it.
+proc partition_arrival {pins corner} {
+    set sum 0.0
+    foreach entry $pins {
+        set name [partition_pin_name [lindex $entry 2]]
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $name]]
+        if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no arrival of core_clk at $name"
+        }
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set corner [lindex $corners 0]
+set view   $::env(PART_LIB_[string toupper $corner])
+set slew   [get_property [get_pins [partition_pin_name [lindex $partition_pins 0 2]]] slew_max_rise]
+set inner  [view_latency $view $slew]
+for {set round 0} {$round <= $clock_delay_rounds} {incr round} {
+    set target [expr {[partition_arrival $partition_pins $corner] + $inner}]
+    set mean   [mean_clock_arrival core_clk $corner]
+    puts [format "clock balance: partition registers %.1f ps, top registers %.1f ps" $target $mean]
+    if {abs($target - $mean) < $clock_delay_step / 2.0 || $round == $clock_delay_rounds} {
+        break
+    }
+    # The earlier side gets one more delay buffer ahead of its root.
+    set delayed [expr {$target > $mean ? $tree_root : [$feed_root findITerm A]}]
+    insert_buffer -buffer_cell $clock_delay_buffer -location [list $root_x $feed_y] \
+        -load_pins [list [[$delayed getInst] getName]/[[$delayed getMTerm] getName]] \
+        -buffer_name clock_delay -net_name clock_delay
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -142,7 +142,9 @@ set east_reset_spot  {4.0 4.0}
 # Repair
 # =============================================================================
 set setup_margin       0.0
-set max_buffer_percent 20
+# The top takes more hold cells than the partition, so their number is not
+# capped.
+set max_buffer_percent 100
 
 # =============================================================================
 # Clock tree
@@ -153,8 +155,22 @@ set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers     {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew    50
 
+# The partition feed runs this far below the partitions' clock pins, in the
+# south margin. Its buffers are strong enough for 150 um of M5 and two pins.
+set clock_feed_drop   3.0
+set clock_feed_buffer BUFx16f_ASAP7_75t_R
+
+# Each action bank's clock buffer stands this far out from its clock pin.
+set bank_clock_buffer BUFx12_ASAP7_75t_R
+set bank_clock_offset 2.0
+
+# Delay buffers at the root of the register tree, about 40 ps each at SS
+set clock_delay_buffer BUFx12_ASAP7_75t_R
+set clock_delay_step   40.0
+set clock_delay_rounds 8
+
 # Hold is repaired to a margin after the tree and global routing.
-set hold_margin       10.0
+set hold_margin        10.0
 
 # =============================================================================
 # Routed repair

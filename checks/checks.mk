@@ -7,7 +7,7 @@ MUTANT_CORES  ?= 12
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/*.lef
 FAULT_BUILD   := $(BUILD)/checks
 PART_PLACED   := $(PART_BUILD)/10_detail_place.def
-PART_ROUTED   := $(PART_BUILD)/13_detail_route.def
+PART_ROUTED   := $(PART_BUILD)/16_final.def
 TOP_PLACED    := $(TOP_BUILD)/10_detail_place.def
 
 # Clock skew at the registers of either level, against the plan's share of
@@ -17,9 +17,10 @@ STA_MAX_SKEW_PS := 60
 include checks/layoutchecks.mk
 include checks/gatesim.mk
 include checks/stachecks.mk
+include checks/equivalence.mk
 
 .PHONY: ci check-lock check-model check-function check-mutants check-early check-floorplan check-scan \
-        check-route check-faults
+        check-route check-layout-signoff check-faults
 
 # -----------------------------------------------------------------------------
 # Specification, model and bench
@@ -32,8 +33,8 @@ check-model:
 
 # The partition is tested where it stands, in the top's bench.
 check-function:
-	signoff run signoff/pcl_search.toml --only lock,design,bench --out $(SIGNOFF_OUT)/pcl_search.function
-	signoff run signoff/anshan_pcl.toml --only lock,design,bench --out $(SIGNOFF_OUT)/anshan_pcl.function
+	signoff run signoff/pcl_search.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/pcl_search.function
+	signoff run signoff/anshan_pcl.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/anshan_pcl.function
 
 # Mutants are drawn over the partition's modules at its level and over all
 # modules at the top. Each level takes about 12 minutes on 12 cores.
@@ -57,19 +58,35 @@ check-floorplan: pcl_search_place anshan_pcl_place
 	python3 checks/floorplan.py --level anshan_pcl --def $(TOP_PLACED) \
 	    --lef '$(PLATFORM_LEFS)' --lef $(PART_BUILD)/abstract/pcl_search.lef --settings flow/anshan_pcl/settings.tcl
 
-check-scan: pcl_search_route anshan_pcl_place
+check-scan: pcl_search_final anshan_pcl_final
 	python3 checks/scan_chains.py --level pcl_search --def $(PART_ROUTED) --chains 16
-	python3 checks/scan_chains.py --level anshan_pcl --def $(TOP_PLACED) --chains 17 --plain _sync/ --plain u_sync \
+	python3 checks/scan_chains.py --level anshan_pcl --def $(TOP_BUILD)/16_final.def --chains 17 --plain _sync/ --plain u_sync \
 	    --unordered 16
 
-check-route: pcl_search_route
-	python3 checks/flow_report.py --level pcl_search --stage route \
-	    --timing $(PART_BUILD)/reports/route_timing.rpt --drc $(PART_BUILD)/reports/route_drc.rpt
+# The final stage is timed at SS alone and judges setup; the hold stage,
+# with both corners loaded, judges hold. Router markers are those of the
+# last routing pass.
+check-route: pcl_search_final anshan_pcl_final
+	python3 checks/flow_report.py --level pcl_search --stage final --judge setup \
+	    --timing $(PART_BUILD)/reports/final_timing.rpt --drc $(PART_BUILD)/reports/15_eco_hold_drc.rpt
+	python3 checks/flow_report.py --level pcl_search --stage eco_hold --judge hold \
+	    --timing $(PART_BUILD)/reports/15_eco_hold_timing.rpt
+	python3 checks/flow_report.py --level anshan_pcl --stage final --judge setup \
+	    --timing $(TOP_BUILD)/reports/final_timing.rpt --drc $(TOP_BUILD)/reports/15_eco_hold_drc.rpt
+	python3 checks/flow_report.py --level anshan_pcl --stage eco_hold --judge hold \
+	    --timing $(TOP_BUILD)/reports/15_eco_hold_timing.rpt
+
+# The sign-off command's layout checks on the final database of each level:
+# legal placement and macros, every supply pin on its net, and every net
+# routed with no open or short.
+check-layout-signoff: pcl_search_final anshan_pcl_final
+	signoff run signoff/pcl_search.toml --only placement,macros,grid,routing --out $(SIGNOFF_OUT)/pcl_search.layout
+	signoff run signoff/anshan_pcl.toml --only placement,macros,grid,routing --out $(SIGNOFF_OUT)/anshan_pcl.layout
 
 # -----------------------------------------------------------------------------
 # Each own check fails on a bad input
 # -----------------------------------------------------------------------------
-check-faults: pcl_search_route
+check-faults: pcl_search_final
 	@mkdir -p $(FAULT_BUILD)
 	sed '0,/\(fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FN/s//\1 N/' $(PART_PLACED) > $(FAULT_BUILD)/turned_bank.def
 	! python3 checks/floorplan.py --level pcl_search --def $(FAULT_BUILD)/turned_bank.def \
@@ -88,6 +105,24 @@ check-faults: pcl_search_route
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: check-lock check-model check-function check-mutants pcl_search_route pcl_search_abstract anshan_pcl \
-    check-early check-floorplan check-scan check-route check-faults
+ci: check-lock check-model check-function check-mutants pcl_search_final pcl_search_abstract anshan_pcl_final \
+    check-early check-floorplan check-scan check-route check-layout-signoff check-faults \
+    check-layout check-layout-top check-layout-faults check-gatesim check-gatesim-faults \
+    check-clock-tree check-flat-timing check-sta-faults check-equivalence check-equivalence-faults
 	@echo "ci: all steps passed"
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level is built to GDS, judged by the sign-off command, the partition
+# first, and then by the project's own checks. This runs outside CI.
+.PHONY: signoff signoff-pcl_search signoff-anshan_pcl
+signoff-pcl_search: pcl_search_final pcl_search_abstract
+	signoff run signoff/pcl_search.toml --out $(SIGNOFF_OUT)/pcl_search
+
+signoff-anshan_pcl: signoff-pcl_search anshan_pcl_final
+	signoff run signoff/anshan_pcl.toml --out $(SIGNOFF_OUT)/anshan_pcl
+
+signoff: signoff-anshan_pcl check-layout check-layout-top check-gatesim check-clock-tree check-flat-timing \
+    check-equivalence
+	@echo "signoff: both levels and the own checks have run"

@@ -6,7 +6,7 @@ LAYOUT_CHECKS := $(BUILD)/layoutchecks
 LAYOUT_FAULTS := $(LAYOUT_CHECKS)/faults
 PART_PROBE    := $(LAYOUT_CHECKS)/$(PART)
 TOP_PROBE     := $(LAYOUT_CHECKS)/$(TOP)
-TOP_ROUTED    := $(TOP_BUILD)/13_detail_route.def
+TOP_ROUTED    := $(TOP_BUILD)/16_final.def
 PROBE_SCRIPTS := $(FLOW_COMMON)/congestion_probe.tcl $(FLOW_COMMON)/gcell_usage.tcl
 
 .PHONY: check-layout check-layout-top check-layout-faults
@@ -33,7 +33,7 @@ $(TOP_PROBE)/gcell_usage.rpt: $(TOP_BUILD)/12_global_route.odb $(PROBE_SCRIPTS)
 # -----------------------------------------------------------------------------
 # Partition
 # -----------------------------------------------------------------------------
-check-layout: pcl_search_route $(PART_PROBE)/gcell_usage.rpt
+check-layout: pcl_search_final $(PART_PROBE)/gcell_usage.rpt
 	python3 checks/pin_access.py --self-test
 	python3 checks/pin_access.py --level $(PART) --def $(PART_ROUTED) --lef '$(PLATFORM_LEFS)'
 	python3 checks/channel_overflow.py --level $(PART) --def $(PART_ROUTED) --lef '$(PLATFORM_LEFS)' \
@@ -57,7 +57,7 @@ check-layout-top: $(TOP_ROUTED) $(TOP_PROBE)/gcell_usage.rpt
 # Each check fails on a bad input
 # -----------------------------------------------------------------------------
 # The marker is placed in the middle of the tree channel.
-check-layout-faults: pcl_search_route $(PART_PROBE)/gcell_usage.rpt
+check-layout-faults: pcl_search_final $(PART_PROBE)/gcell_usage.rpt
 	@mkdir -p $(LAYOUT_FAULTS)
 	python3 checks/layout_faults.py unroute $(PART_ROUTED) $(LAYOUT_FAULTS)/unrouted_pin.def
 	! python3 checks/pin_access.py --level $(PART) --def $(LAYOUT_FAULTS)/unrouted_pin.def \

@@ -31,5 +31,15 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffe
     {*}$hold_repair_options
 set_dont_use $hold_cells
 
+# Delay cells that now drive a wire too slowly become buffers, and the ends
+# that this leaves short of hold are padded again with buffers alone.
+repair_design
+set slow [plain_slow_delay_cells $delay_cell_slew_limit $port_buffer_cell]
+puts "delay cells over the slew limit: $slow made plain buffers"
+if {$slow > 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent \
+        {*}$hold_repair_options
+}
+
 eco_finish 15_eco_hold
 eco_save   15_eco_hold

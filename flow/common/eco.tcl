@@ -111,3 +111,25 @@ proc eco_save {name} {
     sta::redirect_file_end
     puts "$name: corners $corners, worst setup slack [worst_slack -max] ps, worst hold slack [worst_slack -min] ps"
 }
+
+# -----------------------------------------------------------------------------
+# Delay cells over the slew limit
+# -----------------------------------------------------------------------------
+# A delay cell that hold repair put on a long wire can drive it slower than
+# the libraries allow, and resizing does not take it back to a buffer. Such a
+# cell becomes the given plain buffer. Returns the number changed.
+proc plain_slow_delay_cells {limit buffer} {
+    set plain [[ord::get_db] findMaster $buffer]
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match HB* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [get_pins [$inst getName]/Y]
+        if {max([get_property $output slew_max_rise], [get_property $output slew_max_fall]) > $limit} {
+            $inst swapMaster $plain
+            incr changed
+        }
+    }
+    return $changed
+}

@@ -26,116 +26,19 @@ clock_tree_synthesis \
 # -----------------------------------------------------------------------------
 # Scan order by clock leaf
 # -----------------------------------------------------------------------------
-# The chains were stitched by place before the tree existed, so most shift
-# paths joined two leaves of the tree and took hold delay for the skew
-# between them. Each chain keeps its flops and both ends. Its inner flops are
-# taken leaf by leaf, leaves in order of their mean x and flops by x within a
-# leaf, and each SI is joined straight to the QN before it.
+source $::env(FLOW_COMMON)/scan_order.tcl
 set block [ord::get_db_block]
-
-proc shift_successor {net depth} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
-        }
-    }
-    if {$depth == 0} {
-        return NULL
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            set found [shift_successor [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
-            if {$found ne "NULL"} {
-                return $found
-            }
-        }
-    }
-    return NULL
-}
-
-proc leaf_changes {flops} {
-    set changes 0
-    set previous ""
-    foreach flop $flops {
-        set leaf [[[$flop findITerm CLK] getNet] getName]
-        if {$previous ne "" && $leaf ne $previous} {
-            incr changes
-        }
-        set previous $leaf
-    }
-    return $changes
-}
-
 set changes_before 0
 set changes_after  0
 set orphans {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set flops {}
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    while {[set si [shift_successor $net 3]] ne "NULL"} {
-        lappend flops [$si getInst]
-        set net [[[$si getInst] findITerm QN] getNet]
-    }
-    incr changes_before [leaf_changes $flops]
-
-    set leaves [dict create]
-    foreach flop [lrange $flops 1 end-1] {
-        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] \
-            [list $flop [[$flop getBBox] xCenter]]
-    }
-    set groups {}
-    dict for {leaf members} $leaves {
-        set xs [lmap member $members {lindex $member 1}]
-        lappend groups [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
-            [lsort -integer -index 1 $members]]
-    }
-    set order [list [lindex $flops 0]]
-    foreach group [lsort -real -index 0 $groups] {
-        foreach member [lindex $group 1] {
-            lappend order [lindex $member 0]
-        }
-    }
-    lappend order [lindex $flops end]
-    incr changes_after [leaf_changes $order]
-
-    for {set index 1} {$index < [llength $order]} {incr index} {
-        set input  [[lindex $order $index] findITerm SI]
-        set source [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
-        set old    [$input getNet]
-        if {$old ne $source} {
-            $input disconnect
-            $input connect $source
-            lappend orphans $old
-        }
-    }
-}
-
-# Repeaters that served only a shift path now drive nothing.
-set removed 0
-while {[llength $orphans] > 0} {
-    set next {}
-    foreach net [lsort -unique $orphans] {
-        if {[$net getBTermCount] > 0 || [llength [$net getITerms]] != 1} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        lappend next [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-    }
-    set orphans $next
+    lassign [order_scan_segment [[$block findBTerm "scan_in\[$chain\]"] getNet]] before after dropped
+    incr changes_before $before
+    incr changes_after  $after
+    lappend orphans {*}$dropped
 }
 puts "scan order: shift paths between clock leaves $changes_before before, $changes_after after;\
- $removed repeaters removed"
+ [remove_orphan_repeaters $orphans] repeaters removed"
 
 # -----------------------------------------------------------------------------
 # Constraints behind the tree

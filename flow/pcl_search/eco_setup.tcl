@@ -46,6 +46,12 @@ foreach port [get_ports -filter "direction == input"] {
 puts "input port buffers: $restored delay cells made plain buffers"
 
 # -----------------------------------------------------------------------------
+# Delay cells over the slew limit
+# -----------------------------------------------------------------------------
+puts "delay cells over the slew limit: [plain_slow_delay_cells $delay_cell_slew_limit $port_buffer_cell]\
+ made plain buffers"
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 repair_design

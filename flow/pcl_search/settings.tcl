@@ -147,6 +147,11 @@ set eco_hold_margin  5.0
 # where setup needs it.
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
+# Output slew above which a delay cell becomes that buffer. The repair
+# session read 236 ps on a delay cell whose slew was 364 ps after extraction,
+# against the libraries' 320 ps, so the bound sits well below the limit.
+set delay_cell_slew_limit 200.0
+
 # =============================================================================
 # Routing
 # =============================================================================

@@ -1,0 +1,69 @@
+# =============================================================================
+# equivalence.mk : last netlist of each level against its RTL
+# =============================================================================
+
+include tools/equivalence.mk
+
+.PHONY: check-equivalence check-equivalence-part check-equivalence-top check-equivalence-faults
+
+# The last layout stage of each level writes its netlist. A run on other
+# netlists sets EQUIV_STAGES empty.
+EQUIV_BUILD        := $(BUILD)/equivalence
+EQUIV_PART_NETLIST ?= $(PART_BUILD)/16_final.v
+EQUIV_TOP_NETLIST  ?= $(TOP_BUILD)/16_final.v
+EQUIV_STAGES       ?= pcl_search_final anshan_pcl_final
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+EQUIV_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+                     AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                     OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+                     SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+EQUIV_PART_LIBS := $(EQUIV_CELL_LIBS) $(foreach macro,$(PART_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
+EQUIV_TOP_LIBS  := $(EQUIV_CELL_LIBS) $(foreach macro,$(TOP_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
+
+# -----------------------------------------------------------------------------
+# Partition
+# -----------------------------------------------------------------------------
+# Scan enable is held low so that every scan flop loads its data input. The
+# scan outputs are left out on both sides because the RTL ties them low.
+# Usage: $(call part_equivalence,WORK,NETLIST)
+part_equivalence = $(call equivalence_prove,$(1),$(PART),$(PART_RTL),$(EQUIV_PART_LIBS),,$(2), \
+    core_clk,scan_out,scan_en=0,,$(PART_BUILD)/synth_stages)
+
+check-equivalence-part: $(filter pcl_search_final,$(EQUIV_STAGES))
+	$(call part_equivalence,$(EQUIV_BUILD)/$(PART),$(EQUIV_PART_NETLIST))
+	python3 checks/equivalence.py --level $(PART) --result $(EQUIV_BUILD)/$(PART)/result.txt
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+# The partitions are black boxes on both sides, compared at their pins. Their
+# scan inputs are tied low in the RTL and carry the top's chains in the
+# netlist, so the copy ties them low. The chains themselves are covered by the
+# scan checks.
+check-equivalence-top: $(filter anshan_pcl_final,$(EQUIV_STAGES))
+	$(call equivalence_prove,$(EQUIV_BUILD)/$(TOP),$(TOP),$(TOP_RTL),$(EQUIV_TOP_LIBS),$(PART), \
+	    $(EQUIV_TOP_NETLIST),core_clk fabric_clk,scan_out,scan_en=0,$(PART):scan_in:16,$(TOP_BUILD)/synth_stages)
+	python3 checks/equivalence.py --level $(TOP) --result $(EQUIV_BUILD)/$(TOP)/result.txt
+
+check-equivalence: check-equivalence-part check-equivalence-top
+
+# -----------------------------------------------------------------------------
+# The proof fails on a changed gate
+# -----------------------------------------------------------------------------
+# The first three-input AND whose output reaches a memory pin through buffers
+# becomes an OR of the same size. The proof has to find the difference, not
+# merely give no answer.
+EQUIV_FAULTS := $(EQUIV_BUILD)/faults
+
+check-equivalence-faults: $(filter pcl_search_final,$(EQUIV_STAGES))
+	@mkdir -p $(EQUIV_FAULTS)
+	$(EQUIV_JOB) fault --netlist $(EQUIV_PART_NETLIST) --out $(EQUIV_FAULTS)/$(PART)_or_gate.v
+	$(call part_equivalence,$(EQUIV_FAULTS)/$(PART)_or_gate,$(EQUIV_FAULTS)/$(PART)_or_gate.v)
+	! python3 checks/equivalence.py --level $(PART) --result $(EQUIV_FAULTS)/$(PART)_or_gate/result.txt \
+	    --pending /dev/null > $(EQUIV_FAULTS)/$(PART)_or_gate.log
+	grep -q "^FAIL    $(PART)_equivalence .*not equal" $(EQUIV_FAULTS)/$(PART)_or_gate.log
+	@echo "equivalence: the changed gate was found"

@@ -12,6 +12,7 @@ import pending  # noqa: E402
 
 SCAN_FLOP = "SDFH"
 PARTITION = "pcl_search"
+MAX_DEPTH = 40
 PASS_THROUGH = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "HB": ("A", "Y"), "DLL": ("D", "Q")}
 
 
@@ -23,8 +24,9 @@ def through(master):
 
 
 def terminals(design, nets_of, net, out_prefix, depth=0):
+    # A top chain crosses four partitions, each with repeaters between them.
     found = []
-    if depth > 8:
+    if depth > MAX_DEPTH:
         return found
     for inst, pin in design["nets"][net]:
         if inst == "PIN":

@@ -177,6 +177,11 @@ set hold_margin        10.0
 # =============================================================================
 set eco_setup_margin 10.0
 set eco_hold_margin  5.0
+
+# Percent of the slew limit kept in hand by slew repair on the routed
+# database: an ICG's SE pin read under the limit there and 334 ps against
+# 320 ps after extraction.
+set eco_slew_margin  25
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Output slew above which a delay cell becomes that buffer. The repair

@@ -34,7 +34,7 @@ set_dont_use $hold_cells
 
 # Delay cells that now drive a wire too slowly become buffers, and the ends
 # that this leaves short of hold are padded again with buffers alone.
-repair_design
+repair_design -slew_margin $eco_slew_margin
 set slow [plain_slow_delay_cells $delay_cell_slew_limit $port_buffer_cell]
 puts "delay cells over the slew limit: $slow made plain buffers"
 if {$slow > 0} {

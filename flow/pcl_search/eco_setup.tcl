@@ -54,7 +54,9 @@ puts "delay cells over the slew limit: [plain_slow_delay_cells $delay_cell_slew_
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-repair_design
+# Slews read up to a third better in these sessions than after extraction,
+# so slew repair keeps a margin of the limit in hand.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # Hold at this corner, where it misses

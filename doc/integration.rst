@@ -62,7 +62,10 @@ North             none                                                          
 core_clk enters at the middle of the south edge and fabric_clk in the group at
 the west end of that edge. The two are asynchronous and need no phase
 relation, and the copies need no relation between their clocks. The block
-contains its own clock trees. Its timing takes each clock as ideal at its pin
+contains its own clock trees. Inside it, core_clk feeds the four partitions
+through a short balanced feed of their own, and the top's registers through
+a separate tree delayed to the partitions' registers, about 0.74 ns at SS
+from the pin (run T4 in the block's runs). Its timing takes each clock as ideal at its pin
 with the uncertainty of *Anshan-PCL Specification*, section 11.1, which must
 also cover the jitter of the chip's clock sources.
 

@@ -728,13 +728,18 @@ Ports                      Dir    Delay   Path inside the partition
 west_slot_*, core_srst_n   in     520 ps  west pins to the west-edge register
 east_slot_*, east_srst_n   out    220 ps  west-edge register across the partition to the
                                           east pins
-west_res_*                 in     220 ps  west pins across the partition to the chain
+west_res_*                 in     250 ps  west pins across the partition to the chain
                                           register
-east_res_*                 out    520 ps  chain register to the east pins
-east_r2_*                  in     220 ps  east pins across the partition to the relay
+east_res_*                 out    490 ps  chain register to the east pins
+east_r2_*                  in     250 ps  east pins across the partition to the relay
                                           register
-west_r2_*                  out    520 ps  relay register to the west pins
+west_r2_*                  out    490 ps  relay register to the west pins
 =========================  =====  ======  ==================================================
+
+The result chain and the relay give 30 ps more to the side at the pin than
+the slot bus does, because after routing their far side had time to spare
+and their near side did not. The minimum delays, which split the hold
+guarantee of a hop, are derived in the constraints' README, section 4.
 
 11.4 Paths inside the partition
 -------------------------------
@@ -1041,7 +1046,8 @@ Neighbouring partitions share only the clock root, so each side of a hop has
 at least 0.4 ns of clock latency of its own. 5% variation on launch and
 capture gives 40 ps, and 20 ps is kept for skew. The partition port budgets of
 section 11.3 split the 610 ps as 150 ps on the side whose register sits at the
-pin, 10 ps for the channel and 450 ps on the side that crosses the partition.
+pin, 10 ps for the channel and 450 ps on the side that crosses the partition
+(180, 10 and 420 ps on the result chain and the relay).
 
 The trial placement measures the hops first. If one misses, a register goes
 into the middle of each partition on all three buses. That adds three cycles

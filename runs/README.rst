@@ -24,7 +24,18 @@ P2     778855f  pcl_search  placement        +14.5    0          n/a     0      
 P2     778855f  pcl_search  global route     -31.4    -2,916     +5.2    0         n/a
 P2     778855f  pcl_search  detailed route   -17.6    -1,701     -9.6    0         0      +2,452 hold
 T2     778855f  anshan_pcl  placement        +30.1    0          n/a     n/a       n/a    29,926 cells
+P3     93be472  pcl_search  GDS              +0.4     0          +4.1    0         0      see record
+P4     4597703  pcl_search  GDS              +3.1     0          +4.6    0         0      see record
+P5     4597703  pcl_search  GDS              -73.3    n/a        +1.7    0         0      see record
+P6     73c2c96  pcl_search  GDS              -0.9     -1.3       +1.4    0         0      see record
+P7     c51de53  pcl_search  GDS              +3.5     0          +4.1    0         0      7,781 um²
+P9     80df9fa  pcl_search  GDS              +3.5     0          +5.1    0         0      see S3
+T3     0c2fb4a  anshan_pcl  GDS              -1.4     n/a        +5.3    0         0      +3,040 hold
 =====  =======  ==========  ===============  =======  =========  ======  ========  =====  ============
+
+From P4 on, WNS is read with SS alone in the final stage, as sign-off reads
+it, and hold with both corners in the routed hold stage. P8 repeated P7 with
+a change that did not act; it is not listed.
 
 Records:
 
@@ -34,6 +45,12 @@ Records:
   end's write decode.
 * ``p2_relay_and_hold.rst``: relay registers moved west, hop hold budgets,
   chains reordered by clock leaf.
+* ``p3_first_partition_signoff.rst``: first whole sign-off of the partition
+  (run S1) and the fixes that followed.
+* ``p4_routed_repair_by_corner.rst``: P4 to P7, repair on the routed
+  database by corner, the hop hold split and the tree's skew bound.
+* ``t3_top_clock_and_route.rst``: the top's clock structure, first routing
+  and GDS.
 
 The function checks of the sign-off command were run as shown below.
 
@@ -46,5 +63,15 @@ F2     1f0718e  anshan_pcl  mutants: 27 of 30 caught over all modules (85%
                             needed), 16 of 20 in control logic (70% needed)
 =====  =======  ==========  ==============================================
 
-No sign-off run has been made in full yet. The early sign-off of both levels
-(constraints and taps on the placed DEF) passes at T2/P2.
+Whole sign-off runs (``signoff run``, every check) are listed below. The
+figures of the last recorded run stand in ``runs/signoff.csv``, which the
+sign-off command writes with ``--record``.
+
+=====  =======  ==========  ======  ====================================================
+Run    Commit   Level       Layout  Verdict and failures
+=====  =======  ==========  ======  ====================================================
+S1     93be472  pcl_search  P3      FAIL: structure, electrical, slack (-6.6 ps), gatesim,
+                                    record; 23 passed
+S2     c51de53  pcl_search  P7      FAIL: electrical (3 pins over the slew limit); 26
+                                    passed, setup +5.3 ps, hold +1.1 ps, IR 0.69%
+=====  =======  ==========  ======  ====================================================

@@ -57,6 +57,14 @@ puts "delay cells over the slew limit: [plain_slow_delay_cells $delay_cell_slew_
 # Slews read up to a third better in these sessions than after extraction,
 # so slew repair keeps a margin of the limit in hand.
 repair_design -slew_margin $eco_slew_margin
+
+# The scan enable is a constant in both modes, so slew repair passes its
+# tree over, while sign-off still holds its pins to the slew limit (an ICG's
+# SE pin read 334 ps against 320 ps in run S3). The tree is repaired with the
+# constant lifted for this one step.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # Hold at this corner, where it misses

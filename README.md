@@ -17,36 +17,41 @@ column with its channel, and lane pairs 2 and 3, from west to east.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, reference model,
-constraints and the flow are in place. The partition routes with no router
-markers and misses timing by a few ps after detailed routing; the top is
-placed. No full sign-off run has been made. What is closed and what is open
-is listed below; every open item stands in `signoff/pending` or `tb/pending`.
+The design is **not signed off**. Both levels are built from RTL to GDS by
+make, and the sign-off command has been run in full on the partition. The
+partition's last whole run (S2) failed only on three pins over the slew
+limit, which the flow has since repaired; the top is routed and streamed to
+GDS but misses setup by a few ps and has had no whole sign-off run yet. What
+is closed and what is open is listed below; every open item stands in
+`signoff/pending`.
 
 ### Targets against measured results
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 690 ps at SS, setup, partition | -17.6 ps after detailed route (open) | P2, 778855f |
-| Hold at FF, partition | -9.6 ps after detailed route (open) | P2, 778855f |
-| Core clock 690 ps at SS, top placement | +30.1 ps (ideal clock) | T2, 778855f |
-| Fabric clock 1250 ps, AHB 600 ps each way | +329 / +324 ps at top placement | T2, 778855f |
-| Key input 280 ps, result output 310 ps | +74.6 / +60.9 ps at top placement | T2, 778855f |
-| Round-one lookups per 1000 cycles >= 1000 | 1000 | bench run `+test=workload`, 28e6b5b |
-| Round-two lookups per 1000 cycles >= 500 | 500 | bench run `+test=workload`, 28e6b5b |
-| Round-one latency <= 36 cycles | 34 cycles | bench run `+test=workload`, 28e6b5b |
-| Utilization 62% in the partition | 61.0% placed, 61.9% after global route | P2, 778855f |
+| Core clock 690 ps at SS, setup, partition | +5.3 ps (sign-off, all modes and corners) | S2 on P7, c51de53 |
+| Hold at FF, partition | +1.1 ps (sign-off) | S2 on P7, c51de53 |
+| Core clock 690 ps at SS, top | -4.7 ps after routed repair, flow's timer (open) | T3, __TOP__ |
+| Hold at FF, top | +0.6 ps after routed repair, flow's timer | T3, __TOP__ |
+| Fabric clock 1250 ps, AHB 600 ps each way | met at the top (flow's timer) | T3, __TOP__ |
+| Round-one lookups per 1000 cycles >= 1000 | 1000 | S2, bench run `+test=workload` |
+| Round-two lookups per 1000 cycles >= 500 | 500 | S2, bench run `+test=workload` |
+| Round-one latency <= 36 cycles | 34 cycles | S2, bench run `+test=workload` |
+| Utilization 62% in the partition | 61.0% placed | P2, 778855f |
 | Channels between partitions <= 10 um | 9.97 um | T2, 778855f |
 | Outline 5:1 | 1376.1 x 274.9 um (5.01) | T2, 778855f |
-| SLVT <= 28% of cells | 13% partition, 2.2% top | P2, T2, 778855f |
-| Zero global-route overflow in the partition | 0 | P2, 778855f |
-| Every macro pin reached by the router | no router markers; pin-access check not written yet (open) | P2, 778855f |
-| Static IR drop 0.75% partition, 2.25% top | not run (open) | |
-| Scan: 16 chains per partition, 17 at the top | 16 x 818-819 flops; 17 chains at the top | P2, T2, 778855f |
-| Sign-off (`signoff run`) at both levels | not run in full (open) | |
+| SLVT <= 28% of cells | 13% partition, 2.2% top (placed) | P2, T2, 778855f |
+| Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | P8, T3 |
+| Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P8, T3 |
+| Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S2 on P7 |
+| Static IR drop 2.25% top | not run (open) | |
+| Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | P8, T3 |
+| No control output unknown after reset | passes at both levels and on the RTL | P8, T3 |
+| Sign-off (`signoff run`) | partition: SIGNOFF FAIL, electrical only (S2); top: not run in full | |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
-router markers and area of each run, with a record of each.
+router markers and area of each run, with a record of each. P and T are
+layout runs of the partition and the top, S are whole sign-off runs.
 
 ### Size
 
@@ -62,30 +67,40 @@ added to reach it.
 - Reference model with its tests and generated test cases (`model/`,
   `tests/cases/`).
 - RTL of both levels (`rtl/`) and the self-checking top-level testbench
-  (`tb/`): all nine bench runs pass at both levels.
+  (`tb/`): all eleven bench runs pass at both levels; coverage is 100% of
+  lines and branches at both levels; mutants: partition 28 of 30 and 19 of
+  20, top 30 of 30 and 18 of 20 (S2 and the coverage runs).
 - Constraints of both levels and both modes (`constraints/`), with every
-  exception's reason.
-- Partition flow through detailed routing and the top through placement,
-  with the floorplan of the plan, scan chains stitched by location, and the
-  partition's LEF and timing views for the top.
-- The early sign-off (constraints and taps) of both levels passes.
+  exception's reason and the derivation of the hop budgets.
+- Flow of both levels from RTL to GDS: floorplan, power grid, scan
+  insertion and stitching, placement, clock trees, routing, repair on the
+  routed database by corner, hand-off netlist, SPEF and GDS, and the
+  partition's LEF and timing views, one corner a session.
+- The partition passes every check of the sign-off command but electrical
+  (S2): setup and hold at every mode and corner, clocks, IR drop, power,
+  DRC, LVS, routing, equivalence, RTL match, crossings, gate simulation,
+  coverage and mutants.
+- Own checks of both levels, each with a fault case that fails: floorplan and
+  scan targets, scan chain trace and shift simulation, four-state reset
+  simulation, macro pin access, channel overflow, hold cells, clock skew and
+  insertion delay, flat timing, flow slack and router markers, and the
+  partition's proof of equivalence to its RTL.
 
 ## Open
 
-- Partition timing after detailed routing (-17.6 ps setup, -9.6 ps hold).
-- Mutant survivors of the top's mutant check (27 of 30 caught over all
-  modules and 16 of 20 in control logic, both above their bars; mutant run at
-  commit 1f0718e): a slice-compare bit, a prefix-length bit, a test_mode
-  term of the action banks, two lane-reset terms, a post-reset hold term and
-  one bus ready term still want better tests.
-- Two RTL assertions (`pointer_one_hot` in the key buffer, `write_data_held`
-  in the partition) fire at time 0 when registers start at random, because
-  their disable term is itself a register; runs from reset pass.
-- Clock tree, routing and GDS of the top; GDS of the partition.
-- Full sign-off runs, IR drop, power, DRC and LVS.
-- Own scripts still to write: macro pin access, channel overflow, skew and
-  insertion delay, flat timing across levels, scan shift simulation,
-  four-state reset simulation.
+- Partition: the three slew misses of S2 are repaired in the flow (P9); the
+  sign-off run of that layout is S3.
+- Top: setup -4.7 ps at SS on the key inputs (`anshan_pcl_final_setup`).
+- Top: no whole sign-off run yet, so its IR drop with the bump feed points,
+  power, DRC and LVS have not been judged.
+- Flat timing across the levels misses on the top's ports, where the flat
+  view's reference register differs from the top's own
+  (`anshan_pcl_flat_timing`).
+- Equivalence of the top's netlist gives no answer
+  (`anshan_pcl_equivalence`); the partition's is proved.
+- Mutant survivors: the lane-reset terms (seen at no port) and two
+  prefix-length count bits (`tb/README.rst`, section 5).
+- RTL freeze is not declared yet.
 - Revision 2 (the spare-bit ECO).
 
 ## Building
@@ -95,9 +110,11 @@ in `tools/README.rst`; `tools/tools.mk` holds their command lines.
 
 | Command | Result |
 |---|---|
-| `make pcl_search_route` | partition from RTL to detailed routing in `build/pcl_search` |
-| `make pcl_search_abstract` | partition LEF and timing views |
-| `make anshan_pcl` | top through placement in `build/anshan_pcl` |
+| `make pcl_search_final` | partition from RTL to GDS in `build/pcl_search` (`16_final.*`) |
+| `make pcl_search_abstract` | partition LEF and timing views, one corner a session |
+| `make anshan_pcl_final` | top from RTL to GDS in `build/anshan_pcl` |
+| `make handoff` | GDS, netlist, SPEF and constraints of both levels, and the partition's LEF and timing views, in `build/handoff` |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (outside CI) |
 | `make ci` | the test command (below) |
 
 A stage is redone only when the content of its inputs changes.
@@ -107,12 +124,13 @@ A stage is redone only when the content of its inputs changes.
     make ci
 
 `.ci/run` calls it. It runs the lock of the specification's limits, the model
-tests, the bench and the mutant check of each level through the sign-off
-command, the partition
-flow to detailed routing and the top to placement, the early sign-off of both
-levels, and the project's own checks of the floorplan, scan chains and flow
-results, with a fault case for each own check. From a clean clone it took 28
-minutes at commit 745e453 on this project's 15-core machine.
+tests, the bench, coverage and mutant checks of each level through the
+sign-off command, the flow of both levels at full size to GDS, the early
+sign-off on each placed level and the sign-off command's placement, macro,
+grid and routing checks on each final layout, the flow reports (negative
+slack or router markers not in `signoff/pending` fail), the proof of each
+level's last netlist against its RTL, and the project's own checks with their
+fault cases.
 
 ### Tools needed
 

@@ -225,9 +225,9 @@ include checks/checks.mk
 # doc/pictures holds reduced copies of the flow's pictures; this target
 # remakes them.
 .PHONY: doc_pictures
-doc_pictures: $(PART_BUILD)/pictures/10_detail_place.png $(TOP_BUILD)/pictures/10_detail_place.png
-	convert $(PART_BUILD)/pictures/10_detail_place.png -resize 560x -colors 64 doc/pictures/pcl_search_placed.png
-	convert $(TOP_BUILD)/pictures/10_detail_place.png -resize 1100x -colors 64 doc/pictures/anshan_pcl_placed.png
+doc_pictures: $(PART_BUILD)/pictures/16_final.png $(TOP_BUILD)/pictures/16_final.png
+	convert $(PART_BUILD)/pictures/16_final.png -resize 560x -colors 64 doc/pictures/pcl_search_routed.png
+	convert $(TOP_BUILD)/pictures/16_final.png -resize 1100x -colors 64 doc/pictures/anshan_pcl_routed.png
 
 # =============================================================================
 # Hand-off views

@@ -29,8 +29,11 @@ P4     4597703  pcl_search  GDS              +3.1     0          +4.6    0      
 P5     4597703  pcl_search  GDS              -73.3    n/a        +1.7    0         0      see record
 P6     73c2c96  pcl_search  GDS              -0.9     -1.3       +1.4    0         0      see record
 P7     c51de53  pcl_search  GDS              +3.5     0          +4.1    0         0      7,781 um²
-P9     80df9fa  pcl_search  GDS              +3.5     0          +5.1    0         0      see S3
+P9     80df9fa  pcl_search  GDS              +3.5     0          +5.1    0         0      n/a
+P10    c719b53  pcl_search  GDS              +3.4     0          +5.1    0         0      7,783 um²
 T3     0c2fb4a  anshan_pcl  GDS              -1.4     n/a        +5.3    0         0      +3,040 hold
+T4     80df9fa  anshan_pcl  GDS              +9.3     0          -6.5    0         0      see record
+T5     c719b53  anshan_pcl  GDS              -0.9     -0.9       +1.2    0         0      see record
 =====  =======  ==========  ===============  =======  =========  ======  ========  =====  ============
 
 From P4 on, WNS is read with SS alone in the final stage, as sign-off reads
@@ -74,4 +77,6 @@ S1     93be472  pcl_search  P3      FAIL: structure, electrical, slack (-6.6 ps)
                                     record; 23 passed
 S2     c51de53  pcl_search  P7      FAIL: electrical (3 pins over the slew limit); 26
                                     passed, setup +5.3 ps, hold +1.1 ps, IR 0.69%
+S3     c719b53  pcl_search  P10     SIGNOFF PASS: 27 passed; setup +5.9 ps, hold +1.3 ps,
+                                    IR 0.69%, 238.6 mW, utilization 61.7%
 =====  =======  ==========  ======  ====================================================

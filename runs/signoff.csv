@@ -4,15 +4,15 @@ pcl_search,bench_r1_lookups_per_kcycle,1000
 pcl_search,bench_r2_lookups_per_kcycle,500
 pcl_search,bench_traffic_end_ns,11447
 pcl_search,bench_traffic_start_ns,10119
-pcl_search,cell_area_um2,7780.82
+pcl_search,cell_area_um2,7783.15
 pcl_search,core_area_um2,72522.8
 pcl_search,die_area_um2,73106.6
 pcl_search,excepted_endpoints,7200
 pcl_search,exceptions,5
-pcl_search,hold_slack_ns,0.001135
+pcl_search,hold_slack_ns,0.001275
 pcl_search,period_ns,0.69
-pcl_search,power_mw,238.626
-pcl_search,setup_slack_ns,0.005306
+pcl_search,power_mw,238.631
+pcl_search,setup_slack_ns,0.00588
 pcl_search,synth_cells,33673
 pcl_search,timed_endpoints,62478
-pcl_search,wire_length_um,727735
+pcl_search,wire_length_um,727798

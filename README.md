@@ -10,44 +10,47 @@ staging, dispatch and the AHB-Lite table port at the west end and the result
 merge, round-two decision and action table at the east end. The design has 132
 SRAM macros (32 per partition and 4 action banks).
 
-![Placed partition](doc/pictures/pcl_search_placed.png)
+![Routed partition](doc/pictures/pcl_search_routed.png)
 
-The picture shows one partition after placement: lane pairs 0 and 1, the tree
-column with its channel, and lane pairs 2 and 3, from west to east.
+The picture shows one routed partition (run P10): lane pairs 0 and 1, the
+tree column with its channel, and lane pairs 2 and 3, from west to east, under
+the M5 and M6 supply straps. The routed top is in
+`doc/pictures/anshan_pcl_routed.png`.
 
 ## Status
 
 The design is **not signed off**. Both levels are built from RTL to GDS by
-make, and the sign-off command has been run in full on the partition. The
-partition's last whole run (S2) failed only on three pins over the slew
-limit, which the flow has since repaired; the top is routed and streamed to
-GDS but misses setup by a few ps and has had no whole sign-off run yet. What
-is closed and what is open is listed below; every open item stands in
-`signoff/pending`.
+make. The search partition is signed off: its whole sign-off run S3 on layout
+P10 (commit c719b53) gives SIGNOFF PASS. The top is routed and streamed to
+GDS (T5) and misses setup at SS by 0.9 ps on the key inputs; its first whole
+sign-off run is S4. What is closed and what is open is listed below; every
+open item stands in `signoff/pending`.
 
 ### Targets against measured results
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 690 ps at SS, setup, partition | +5.3 ps (sign-off, all modes and corners) | S2 on P7, c51de53 |
-| Hold at FF, partition | +1.1 ps (sign-off) | S2 on P7, c51de53 |
-| Core clock 690 ps at SS, top | -4.7 ps after routed repair, flow's timer (open) | T3, __TOP__ |
-| Hold at FF, top | +0.6 ps after routed repair, flow's timer | T3, __TOP__ |
-| Fabric clock 1250 ps, AHB 600 ps each way | met at the top (flow's timer) | T3, __TOP__ |
-| Round-one lookups per 1000 cycles >= 1000 | 1000 | S2, bench run `+test=workload` |
-| Round-two lookups per 1000 cycles >= 500 | 500 | S2, bench run `+test=workload` |
-| Round-one latency <= 36 cycles | 34 cycles | S2, bench run `+test=workload` |
-| Utilization 62% in the partition | 61.0% placed | P2, 778855f |
+| Core clock 690 ps at SS, setup, partition | +5.9 ps (sign-off, every mode and corner) | S3 on P10, c719b53 |
+| Hold at FF, partition | +1.3 ps (sign-off) | S3 on P10, c719b53 |
+| Core clock 690 ps at SS, top | -0.9 ps after routed repair, flow's timer (open) | T5, c719b53 |
+| Hold at FF, top | +1.2 ps after routed repair, flow's timer | T5, c719b53 |
+| Fabric clock 1250 ps, AHB 600 ps each way | met at the top, flow's timer | T5, c719b53 |
+| Flat timing across the levels | -1.8 ps on key_ready at SS (open); every other mode and corner met | P10 and T5, c719b53 |
+| Round-one lookups per 1000 cycles >= 1000 | 1000 | S3, bench run `+test=workload` |
+| Round-two lookups per 1000 cycles >= 500 | 500 | S3, bench run `+test=workload` |
+| Round-one latency <= 36 cycles | 34 cycles | S3, bench run `+test=workload` |
+| Utilization 62% in the partition | 61.7% (cells, taps and macros over the core) | S3 on P10, c719b53 |
 | Channels between partitions <= 10 um | 9.97 um | T2, 778855f |
 | Outline 5:1 | 1376.1 x 274.9 um (5.01) | T2, 778855f |
-| SLVT <= 28% of cells | 13% partition, 2.2% top (placed) | P2, T2, 778855f |
-| Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | P8, T3 |
-| Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P8, T3 |
-| Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S2 on P7 |
-| Static IR drop 2.25% top | not run (open) | |
-| Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | P8, T3 |
-| No control output unknown after reset | passes at both levels and on the RTL | P8, T3 |
-| Sign-off (`signoff run`) | partition: SIGNOFF FAIL, electrical only (S2); top: not run in full | |
+| SLVT <= 28% of cells | 18.9% partition, 1.1% top | P10, T5, c719b53 |
+| Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | CI run, c719b53 |
+| Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | CI run, c719b53 |
+| Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S3 on P10, c719b53 |
+| Static IR drop 2.25% top, with bump feed points | S4 (below) | S4 |
+| Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, c719b53 |
+| No control output unknown after reset | passes at both levels and on the RTL | CI run, c719b53 |
+| Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, c719b53 |
+| Sign-off (`signoff run`) | partition SIGNOFF PASS (S3); top S4 | |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
@@ -61,6 +64,20 @@ partition (43,274 after placement, the tree and repair) and 25,913 at the top
 stays about a third under its estimate at the largest setting; nothing was
 added to reach it.
 
+## RTL freeze
+
+The RTL is frozen at commit bd115ff. The runs of this pass called for no
+change of logic; that commit only made seven assertions wait for a reset
+before they judge, because they fired from the random starts of the netlist
+simulations. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+The partition outline at the specification's 62% utilization is a die of
+286.524 x 255.15 um (core 285.444 x 254.07 um), whose height the stack of
+three rule banks sets; the signed-off partition fills it to 61.7% (S3). The
+top's die follows as 1,376.08 x 274.86 um, four partitions at a 296.5 um
+pitch with 9.97 um channels, between the west and east regions.
+
 ## Closed
 
 - Specification, interface, design review and integration notes (`doc/`).
@@ -69,17 +86,17 @@ added to reach it.
 - RTL of both levels (`rtl/`) and the self-checking top-level testbench
   (`tb/`): all eleven bench runs pass at both levels; coverage is 100% of
   lines and branches at both levels; mutants: partition 28 of 30 and 19 of
-  20, top 30 of 30 and 18 of 20 (S2 and the coverage runs).
+  20 (S3), top 30 of 30 and 18 of 20.
 - Constraints of both levels and both modes (`constraints/`), with every
   exception's reason and the derivation of the hop budgets.
 - Flow of both levels from RTL to GDS: floorplan, power grid, scan
   insertion and stitching, placement, clock trees, routing, repair on the
   routed database by corner, hand-off netlist, SPEF and GDS, and the
   partition's LEF and timing views, one corner a session.
-- The partition passes every check of the sign-off command but electrical
-  (S2): setup and hold at every mode and corner, clocks, IR drop, power,
-  DRC, LVS, routing, equivalence, RTL match, crossings, gate simulation,
-  coverage and mutants.
+- The search partition: SIGNOFF PASS (S3), with setup and hold met at every
+  mode and corner, clocks, electrical limits, IR drop, power, DRC, LVS,
+  routing, equivalence, RTL match, crossings, gate simulation, coverage and
+  mutants.
 - Own checks of both levels, each with a fault case that fails: floorplan and
   scan targets, scan chain trace and shift simulation, four-state reset
   simulation, macro pin access, channel overflow, hold cells, clock skew and
@@ -88,19 +105,14 @@ added to reach it.
 
 ## Open
 
-- Partition: the three slew misses of S2 are repaired in the flow (P9); the
-  sign-off run of that layout is S3.
-- Top: setup -4.7 ps at SS on the key inputs (`anshan_pcl_final_setup`).
-- Top: no whole sign-off run yet, so its IR drop with the bump feed points,
-  power, DRC and LVS have not been judged.
-- Flat timing across the levels misses on the top's ports, where the flat
-  view's reference register differs from the top's own
+- Top: setup -0.9 ps at SS on the key tag inputs (`anshan_pcl_final_setup`).
+- Top: the first whole sign-off run is S4 (`runs/README.rst`).
+- Flat timing across the levels misses by 1.8 ps on key_ready at SS
   (`anshan_pcl_flat_timing`).
 - Equivalence of the top's netlist gives no answer
   (`anshan_pcl_equivalence`); the partition's is proved.
 - Mutant survivors: the lane-reset terms (seen at no port) and two
   prefix-length count bits (`tb/README.rst`, section 5).
-- RTL freeze is not declared yet.
 - Revision 2 (the spare-bit ECO).
 
 ## Building

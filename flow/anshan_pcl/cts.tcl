@@ -71,7 +71,7 @@ clock_tree_synthesis \
 proc feed_buffer {name master x y input loads} {
     set block [ord::get_db_block]
     set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net   [odb::dbNet_create $block $name]
+    set net   [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
@@ -249,7 +249,7 @@ for {set round 0} {$round <= $clock_delay_rounds} {incr round} {
     set delayed [expr {$target > $mean ? $tree_root : [$feed_root findITerm A]}]
     insert_buffer -buffer_cell $clock_delay_buffer -location [list $root_x $feed_y] \
         -load_pins [list [[$delayed getInst] getName]/[[$delayed getMTerm] getName]] \
-        -buffer_name clock_delay -net_name clock_delay
+        -buffer_name clock_delay -net_name clock_delay_net
     detailed_placement
     estimate_parasitics -placement
 }

@@ -64,10 +64,10 @@ the west end of that edge. The two are asynchronous and need no phase
 relation, and the copies need no relation between their clocks. The block
 contains its own clock trees. Inside it, core_clk feeds the four partitions
 through a short balanced feed of their own, and the top's registers through
-a separate tree delayed to the partitions' registers, about 0.74 ns at SS
-from the pin (run T4 in the block's runs). Its timing takes each clock as ideal at its pin
-with the uncertainty of *Anshan-PCL Specification*, section 11.1, which must
-also cover the jitter of the chip's clock sources.
+a separate tree delayed to the partitions' registers, about 0.64 ns at SS
+from the pin (run T5 in the block's runs). Its timing takes each clock as
+ideal at its pin with the uncertainty of *Anshan-PCL Specification*, section
+11.1, which must also cover the jitter of the chip's clock sources.
 
 The key and result ports of a copy are synchronous to its core_clk and the AHB
 ports to its fabric_clk, with the port budgets of *Anshan-PCL Specification*,

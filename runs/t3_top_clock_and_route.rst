@@ -41,8 +41,12 @@ setup was -63.7 ps; the routed repair at SS brought it to +11.2 ps, and the
 hold stage with both corners read -1.4 ps setup and +5.3 ps hold. The top
 was streamed to GDS with the partition's own GDS.
 
-The own checks on the routed top (T4, commit 80df9fa, with the partition of
-P9) gave:
+Runs T4 and T5 followed with the partitions of P9 and P10. In T4 the routed
+hold stage left two action bank ``we_in`` pins 6.5 ps short of hold after
+its wires were extracted; a hold margin of 15 ps at the top made it worse
+(-7.2 ps, and setup -4.7 ps), so the margin stayed at 5 ps. T5 (commit
+c719b53) reads -0.9 ps setup at SS on the key tag inputs and +1.2 ps hold.
+The own checks on T5, in the CI run of that commit, gave:
 
 =================================  ===============================================
 Check                              Result
@@ -51,13 +55,20 @@ macro pin access                   4,372 of 4,372 pins (banks and partitions)
 channel overflow                   0 in the 7 channels
 scan shift simulation              17 chains, 480 to 4,191 flops, pass
 four-state reset simulation        no control output unknown after reset
-register clock at SS               670.7 / 684.5 / 697.6 ps, skew 26.9 ps
-partition clock pins at SS         206.2 to 218.4 ps
-action bank clock pins at SS       760.6 to 766.0 ps
-flat timing                        fails on the top's ports (see the pending list)
+register clock at SS               632.9 / 642.1 / 657.1 ps, skew 24.2 ps
+partition clock pins at SS         206.0 to 221.4 ps
+action bank clock pins at SS       721.9 to 727.2 ps
+flat timing                        -1.8 ps on key_ready at SS, all else met
 =================================  ===============================================
 
-The action banks are clocked about 78 ps after the registers at SS, since
+The balance was struck on the clock tree stage's wire estimates (722.2 ps
+for the top's registers against 731.7 ps for the partitions'). After
+routing the top's registers read 642.1 ps and the partitions' about 594 ps
+(pin arrival and the view's 380 ps), so the top's registers now lag by
+about 48 ps at SS. The hops into and out of the partitions still meet
+timing, but the balance should be checked on extracted wires.
+
+The action banks are clocked about 80 ps after the registers at SS, since
 each bank's buffer is fed from a leaf net up to 90 um away; setup into the
-banks gains and their hold inputs are padded. Not run: the top's whole
-sign-off, and so its IR drop with the bump feed points, power, DRC and LVS.
+banks gains and their hold inputs are padded. The top's whole sign-off run
+is S4.

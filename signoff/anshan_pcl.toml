@@ -42,6 +42,14 @@ name  = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave needs only htrans[1]: NONSEQ and SEQ start a transfer alike, and IDLE and BUSY get the same zero-wait OKAY"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]

@@ -109,6 +109,9 @@ pitch with 9.97 um channels, between the west and east regions.
 - Top: the first whole sign-off run is S4 (`runs/README.rst`).
 - Flat timing across the levels misses by 1.8 ps on key_ready at SS
   (`anshan_pcl_flat_timing`).
+- The top's register tree is balanced against the partitions' registers on
+  the clock tree stage's wire estimates; after routing it lags them by about
+  48 ps at SS (`runs/t3_top_clock_and_route.rst`).
 - Equivalence of the top's netlist gives no answer
   (`anshan_pcl_equivalence`); the partition's is proved.
 - Mutant survivors: the lane-reset terms (seen at no port) and two

@@ -145,7 +145,10 @@ sign-off on each placed level and the sign-off command's placement, macro,
 grid and routing checks on each final layout, the flow reports (negative
 slack or router markers not in `signoff/pending` fail), the proof of each
 level's last netlist against its RTL, and the project's own checks with their
-fault cases.
+fault cases. From a clean clone with an empty HOME it passed in 88 minutes at
+commit c719b53, on this project's 15-core machine while two sign-off runs
+shared it and with the mutant checks on 4 cores (`MUTANT_CORES=4`; CI uses
+12).
 
 ### Tools needed
 

@@ -37,8 +37,9 @@ T5     c719b53  anshan_pcl  GDS              -0.9     -0.9       +1.2    0      
 =====  =======  ==========  ===============  =======  =========  ======  ========  =====  ============
 
 From P4 on, WNS is read with SS alone in the final stage, as sign-off reads
-it, and hold with both corners in the routed hold stage. P8 repeated P7 with
-a change that did not act; it is not listed.
+it, and hold with both corners in the routed hold stage. T5 was built again
+at f0d4493 with its clock feed nets renamed, and its figures did not move.
+P8 repeated P7 with a change that did not act; it is not listed.
 
 Records:
 
@@ -54,6 +55,7 @@ Records:
   database by corner, the hop hold split and the tree's skew bound.
 * ``t3_top_clock_and_route.rst``: the top's clock structure, first routing
   and GDS.
+* ``s4_first_top_signoff.rst``: first whole sign-off run of the top.
 
 The function checks of the sign-off command were run as shown below.
 
@@ -79,4 +81,7 @@ S2     c51de53  pcl_search  P7      FAIL: electrical (3 pins over the slew limit
                                     passed, setup +5.3 ps, hold +1.1 ps, IR 0.69%
 S3     c719b53  pcl_search  P10     SIGNOFF PASS: 27 passed; setup +5.9 ps, hold +1.3 ps,
                                     IR 0.69%, 238.6 mW, utilization 61.7%
+S4     f0d4493  anshan_pcl  T5      FAIL (run not ended when recorded): structure, equiv,
+                                    rtl, electrical, slack (hold -2.1 ps), ir (7.40%);
+                                    20 passed
 =====  =======  ==========  ======  ====================================================

@@ -22,9 +22,11 @@ the M5 and M6 supply straps. The routed top is in
 The design is **not signed off**. Both levels are built from RTL to GDS by
 make. The search partition is signed off: its whole sign-off run S3 on layout
 P10 (commit c719b53) gives SIGNOFF PASS. The top is routed and streamed to
-GDS (T5) and misses setup at SS by 0.9 ps on the key inputs; its first whole
-sign-off run is S4. What is closed and what is open is listed below; every
-open item stands in `signoff/pending`.
+GDS (T5); its first whole sign-off run S4 fails on IR drop (7.40% against
+2.25%), 2.1 ps of hold at FF, four unbuffered ports and the partitions'
+scan pins in the equivalence checks, and passes the rest that it reached.
+What is closed and what is open is listed below; every open item stands in
+`signoff/pending`.
 
 ### Targets against measured results
 
@@ -32,8 +34,8 @@ open item stands in `signoff/pending`.
 |---|---|---|
 | Core clock 690 ps at SS, setup, partition | +5.9 ps (sign-off, every mode and corner) | S3 on P10, c719b53 |
 | Hold at FF, partition | +1.3 ps (sign-off) | S3 on P10, c719b53 |
-| Core clock 690 ps at SS, top | -0.9 ps after routed repair, flow's timer (open) | T5, c719b53 |
-| Hold at FF, top | +1.2 ps after routed repair, flow's timer | T5, c719b53 |
+| Core clock 690 ps at SS, top | met in sign-off; -0.9 ps in the flow's timer (open) | S4 on T5, f0d4493 |
+| Hold at FF, top | -2.1 ps on key_valid (sign-off, open) | S4 on T5, f0d4493 |
 | Fabric clock 1250 ps, AHB 600 ps each way | met at the top, flow's timer | T5, c719b53 |
 | Flat timing across the levels | -1.8 ps on key_ready at SS (open); every other mode and corner met | P10 and T5, c719b53 |
 | Round-one lookups per 1000 cycles >= 1000 | 1000 | S3, bench run `+test=workload` |
@@ -46,11 +48,11 @@ open item stands in `signoff/pending`.
 | Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | CI run, c719b53 |
 | Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | CI run, c719b53 |
 | Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S3 on P10, c719b53 |
-| Static IR drop 2.25% top, with bump feed points | S4 (below) | S4 |
+| Static IR drop 2.25% top, with bump feed points | 5.98% VDD, 7.40% VSS (open) | S4 on T5, f0d4493 |
 | Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, c719b53 |
 | No control output unknown after reset | passes at both levels and on the RTL | CI run, c719b53 |
 | Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, c719b53 |
-| Sign-off (`signoff run`) | partition SIGNOFF PASS (S3); top S4 | |
+| Sign-off (`signoff run`) | partition SIGNOFF PASS (S3); top FAIL (S4, see Open) | S3, S4 |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
@@ -105,8 +107,14 @@ pitch with 9.97 um channels, between the west and east regions.
 
 ## Open
 
-- Top: setup -0.9 ps at SS on the key tag inputs (`anshan_pcl_final_setup`).
-- Top: the first whole sign-off run is S4 (`runs/README.rst`).
+- Top, sign-off run S4 (`runs/s4_first_top_signoff.rst`): static IR drop
+  5.98% and 7.40% against 2.25%, the grid over the partitions not yet sized
+  for their current; hold -2.1 ps at FF on key_valid; four ports without a
+  buffer; the partitions' scan_in pins, joined to the chains at layout, in
+  the equivalence and RTL checks. DRC and mutants had not ended when it was
+  recorded.
+- Top: setup -0.9 ps at SS in the flow's timer on the key tag inputs
+  (`anshan_pcl_final_setup`), met in sign-off.
 - Flat timing across the levels misses by 1.8 ps on key_ready at SS
   (`anshan_pcl_flat_timing`).
 - The top's register tree is balanced against the partitions' registers on

@@ -52,11 +52,14 @@ reason = "the slave needs only htrans[1]: NONSEQ and SEQ start a transfer alike,
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
+# The partitions' scan inputs are tied low in the RTL and joined to the top's
+# chains at layout. A partition reads them only while scan_en is 1, so they
+# are held at 0 for the functional comparison.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "pcl_search/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched into 17 chains after synthesis"
+reason = "scan flops are swapped in and stitched into 17 chains after synthesis, through the partitions' scan pins"
 
 # -----------------------------------------------------------------------------
 # Clock-domain crossings

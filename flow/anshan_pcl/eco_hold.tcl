@@ -41,5 +41,42 @@ if {$slow > 0} {
         {*}$hold_repair_options
 }
 
+# -----------------------------------------------------------------------------
+# Ends left short
+# -----------------------------------------------------------------------------
+# The repair left a key input end 4 ps short at FF: its last pad sat at the
+# register's D pin, where setup had only 17 ps of room, while a branch pin
+# further up the same path had 57. Each end still under the margin gets a
+# plain buffer at the input pin of its hold path with the most setup room, if
+# that room is at least hold_pad_setup_room.
+proc pad_hold_ends {margin buffer_cell setup_room} {
+    set padded 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        set best      {}
+        set best_room $setup_room
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_cells -quiet -of_objects $pin] eq "" || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            set room [get_property $pin slack_max]
+            if {$room > $best_room} {
+                set best      $pin
+                set best_room $room
+            }
+        }
+        if {$best eq ""} {
+            puts "hold end [get_full_name [get_property $path_end endpoint]]: no pin with setup room"
+            continue
+        }
+        insert_buffer -buffer_cell $buffer_cell -load_pins $best \
+            -buffer_name hold_pad_$padded -net_name hold_pad_${padded}_net
+        incr padded
+    }
+    return $padded
+}
+puts "hold ends padded: [pad_hold_ends $eco_hold_margin $port_buffer_cell $hold_pad_setup_room]"
+
 eco_finish 15_eco_hold
 eco_save   15_eco_hold

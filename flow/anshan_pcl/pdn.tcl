@@ -42,11 +42,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # -----------------------------------------------------------------------------
 # Partitions
 # -----------------------------------------------------------------------------
-# A partition's supply pins are its M6 straps. The top's M7 straps cross
-# them and drop a via at every crossing.
+# A partition's supply pins are its M6 straps. The grid's own M7 straps
+# cross them and drop a via at every crossing. A stripe offset counts from the
+# partition's origin to the first stripe's centre.
+set partition_width [expr {[[[ord::get_db] findMaster $partition] getWidth] / \
+    double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set part_m7_offset  [expr {fmod($partition_width / 2.0 - ($part_m7_width + $part_m7_spacing) / 2.0, \
+                               $part_m7_pitch)}]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
     -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_stripe -grid partitions -layer M7 -width $part_m7_width -spacing $part_m7_spacing \
+    -pitch $part_m7_pitch -offset $part_m7_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # -----------------------------------------------------------------------------
 # Action banks
@@ -64,9 +72,9 @@ pdngen
 # -----------------------------------------------------------------------------
 # Bump feed points
 # -----------------------------------------------------------------------------
-# Each bump feeds the M9 straps of its rail that run under its pad, at the
-# pad's centre line and 6 um either side of it. The list is written in the
-# form that the sign-off power analysis takes as its sources.
+# Each bump feeds the M9 straps of its rail that run under its pad, at points
+# 2 um apart along the pad. The list is written in the form that the sign-off
+# power analysis takes as its sources.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
@@ -102,7 +110,7 @@ foreach {net first} [list VDD $bump_offset VSS [expr {$bump_offset + $bump_pitch
                 if {abs($strap - $x) > $half_pad} {
                     continue
                 }
-                foreach offset {-6.0 0.0 6.0} {
+                foreach offset {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
                     lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
                 }
                 incr under

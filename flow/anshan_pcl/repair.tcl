@@ -17,18 +17,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # -----------------------------------------------------------------------------
-# Port buffers
-# -----------------------------------------------------------------------------
-# Every port that switches gets its own buffer. The scan enable and test mode
-# pins are constants in this mode, which the port buffering passes over.
-buffer_ports -inputs -outputs
-foreach name {scan_en test_mode} {
-    set loads [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == input"]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_port_buffer \
-        -net_name ${name}_buffered -load_pins $loads
-}
-
-# -----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # -----------------------------------------------------------------------------
 repair_design

@@ -87,15 +87,24 @@ set strap_m7_width    0.544
 set strap_m7_spacing  4.856
 set strap_m7_pitch   10.800
 set strap_m7_offset   2.700
-set strap_m8_width    1.600
-set strap_m8_spacing  3.400
-set strap_m8_pitch   10.000
+set strap_m8_width    2.000
+set strap_m8_spacing  1.000
+set strap_m8_pitch    6.000
 set strap_m8_offset   2.500
-set strap_m9_width    1.600
-set strap_m9_spacing  3.400
-set strap_m9_pitch   10.000
+set strap_m9_width    2.000
+set strap_m9_spacing  1.000
+set strap_m9_pitch    6.000
 set strap_m9_offset   2.500
 set bank_m5_pitch     2.700
+
+# M8 and M9 are as wide as the layers allow, at the spacing of 1 um that
+# straps of 1 um and more need, which fills two thirds of each layer. Over a
+# partition the M7 straps come in VSS and VDD pairs every 5.4 um instead of
+# the regions' 10.8, and one pair straddles the partition's centre line,
+# where the sign-off analysis feeds the partition's current into its pins.
+set part_m7_width     0.544
+set part_m7_spacing   0.100
+set part_m7_pitch     5.400
 
 # Cut pitches that keep the stacked vias within the deck's spacing.
 set cut_pitch_m6_m7   0.078
@@ -175,8 +184,9 @@ set hold_margin        10.0
 # =============================================================================
 # Routed repair
 # =============================================================================
-set eco_setup_margin 10.0
-set eco_hold_margin  5.0
+set eco_setup_margin    10.0
+set eco_hold_margin      5.0
+set hold_pad_setup_room 35.0
 
 # Percent of the slew limit kept in hand by slew repair on the routed
 # database: an ICG's SE pin read under the limit there and 334 ps against

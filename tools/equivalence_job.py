@@ -3,7 +3,9 @@
 # equivalence_job.py : netlist copy and job file for eqcheck
 # =============================================================================
 import argparse
+import os
 import re
+import shutil
 import sys
 
 
@@ -135,18 +137,55 @@ def copy_netlist(arguments):
 
 
 # -----------------------------------------------------------------------------
+# Stage hints
+# -----------------------------------------------------------------------------
+# Synthesis of a level with a hardened block writes its stages with instances
+# of the block but no module for it, and eqcheck then reads none of them
+# ("defined nowhere"). Each stage netlist of the copy gets the black-box
+# modules of the reference appended, so that the stages and both designs see
+# the same boxes.
+MODULE = re.compile(r"^\s*(?:\(\*[^)]*\*\)\s*)?module\b.*?^\s*endmodule\b", re.M | re.S)
+
+
+def copy_stages(arguments):
+    with open(arguments.boxes) as handle:
+        boxes = "\n".join(match.group(0).strip() for match in MODULE.finditer(handle.read()))
+    shutil.copytree(arguments.stages, arguments.out)
+    count = 0
+    for folder, _, files in os.walk(arguments.out):
+        for name in files:
+            path = os.path.join(folder, name)
+            if boxes and name.endswith(".v"):
+                with open(path, "a") as handle:
+                    handle.write("\n" + boxes + "\n")
+                count += 1
+            elif boxes and name.endswith(".gz"):
+                raise ValueError(f"{path}: packed stage, the black boxes cannot be added")
+    print(f"{count} stage netlists given the black-box modules")
+
+
+# -----------------------------------------------------------------------------
 # Fault case
 # -----------------------------------------------------------------------------
 # The first AND gate of the given kind whose output reaches a macro pin
 # through buffers alone becomes the OR gate of the same size. A fault on a
 # register's data input can end as no answer, because the search for each
 # register's polarity then fails, while a macro pin is compared directly.
+# With --ports an output port of the top counts as such a pin, since the top
+# has no AND gate in front of its boxes.
 def change_gate(arguments):
     with open(arguments.netlist) as handle:
         text = handle.read()
     cells = [(match.group(1), match.group(2).strip(), dict(PIN.findall(match.group(3))), match.start(1))
              for match in CELL.finditer(text)]
     macro_nets = set()
+    if arguments.ports:
+        for match in re.finditer(r"^\s*output\s+(\[(\d+):(\d+)\]\s*)?(\w+)\s*;", text, re.M):
+            if match.group(1):
+                low, high = sorted((int(match.group(2)), int(match.group(3))))
+                macro_nets.update(f"{match.group(4)}[{bit}]" for bit in range(low, high + 1))
+            else:
+                macro_nets.add(match.group(4))
     loads = {}
     for kind, name, pins, _ in cells:
         if kind.startswith(arguments.macro_prefix):
@@ -173,7 +212,7 @@ def change_gate(arguments):
                 handle.write(text)
             print(f"{name}: {kind} changed to {changed}")
             return
-    raise ValueError(f"no {gate} gate drives a macro pin")
+    raise ValueError(f"no {gate} gate drives a macro pin{' or port' if arguments.ports else ''}")
 
 
 # -----------------------------------------------------------------------------
@@ -183,11 +222,19 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-# The kit's flops keep the complement of D as their state, so registers pair
-# with either polarity, which eqcheck allows only with plain controls. The
-# control rule is off because every scan flop reads its neighbour on SI, a
-# reader that the RTL lacks, and because the top has two clocks. Crossings
-# are left to the sign-off run.
+# The kit's flops keep the complement of D as their state, so paired
+# registers may have either polarity, which eqcheck allows only with plain
+# controls. The control rule is off because every scan flop reads its
+# neighbour on SI, a reader that the RTL lacks, and because the top has two
+# clocks. Crossings are left to the sign-off run.
+#
+# Registers are paired one to one (mode strict) unless --free is given. Then
+# the job asks for mode replace, which claims that every power-up state of the
+# netlist acts as some power-up state of the RTL under all inputs, resets
+# included. The top takes this because in strict mode it gave no answer, with
+# some 26,000 registers unpaired, also with its resets held off. Strict mode
+# pairs them by random runs there, and those stay inside the top's reset
+# stretch.
 def write_job(arguments):
     constants = ", ".join(item.replace("=", ": ") for item in arguments.constant)
     lines = [
@@ -200,7 +247,7 @@ def write_job(arguments):
         f"clock: {quoted(arguments.clock)}",
         "golden_x: free",
         "coarse_cells: true",
-        "polarity: either",
+        "mode: replace" if arguments.free else "polarity: either",
         "controls: plain",
         "control_rule: off",
         f"threads: {arguments.threads}",
@@ -233,6 +280,12 @@ def main():
     fault.add_argument("--out", required=True)
     fault.add_argument("--inputs", default="3", help="inputs of the AND gate")
     fault.add_argument("--macro-prefix", default="fakeram")
+    fault.add_argument("--ports", action="store_true", help="output ports count as macro pins")
+
+    stages = commands.add_parser("stages")
+    stages.add_argument("--stages", required=True)
+    stages.add_argument("--boxes", required=True)
+    stages.add_argument("--out", required=True)
 
     job = commands.add_parser("job")
     job.add_argument("--top", required=True)
@@ -242,6 +295,7 @@ def main():
     job.add_argument("--clock", action="append", required=True)
     job.add_argument("--constant", action="append", default=[], help="PORT=VALUE")
     job.add_argument("--hints", action="append", default=[])
+    job.add_argument("--free", action="store_true", help="registers free, mode replace")
     job.add_argument("--threads", type=int, default=3)
     job.add_argument("--wall", type=int, default=600)
     job.add_argument("--out", required=True)
@@ -252,6 +306,8 @@ def main():
             copy_netlist(arguments)
         elif arguments.command == "fault":
             change_gate(arguments)
+        elif arguments.command == "stages":
+            copy_stages(arguments)
         else:
             write_job(arguments)
     except (OSError, ValueError) as error:

@@ -18,6 +18,9 @@ include checks/layoutchecks.mk
 include checks/gatesim.mk
 include checks/stachecks.mk
 include checks/equivalence.mk
+include checks/ir.mk
+
+check-ir-spread check-ir-faults: anshan_pcl_final pcl_search_abstract
 
 .PHONY: ci check-lock check-model check-function check-mutants check-early check-floorplan check-scan \
         check-route check-layout-signoff check-faults
@@ -108,7 +111,8 @@ check-faults: pcl_search_final
 ci: check-lock check-model check-function check-mutants pcl_search_final pcl_search_abstract anshan_pcl_final \
     check-early check-floorplan check-scan check-route check-layout-signoff check-faults \
     check-layout check-layout-top check-layout-faults check-gatesim check-gatesim-faults \
-    check-clock-tree check-flat-timing check-sta-faults check-equivalence check-equivalence-faults
+    check-clock-tree check-flat-timing check-sta-faults check-equivalence check-equivalence-faults \
+    check-ir-spread check-ir-faults
 	@echo "ci: all steps passed"
 
 # -----------------------------------------------------------------------------
@@ -124,5 +128,5 @@ signoff-anshan_pcl: signoff-pcl_search anshan_pcl_final
 	signoff run signoff/anshan_pcl.toml --out $(SIGNOFF_OUT)/anshan_pcl
 
 signoff: signoff-anshan_pcl check-layout check-layout-top check-gatesim check-clock-tree check-flat-timing \
-    check-equivalence
+    check-equivalence check-ir-spread
 	@echo "signoff: both levels and the own checks have run"

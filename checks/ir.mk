@@ -1,0 +1,59 @@
+# =============================================================================
+# ir.mk : top static IR drop with partition current spread
+# =============================================================================
+
+IR_BUILD    := $(BUILD)/ircheck
+IR_FAULTS   := $(IR_BUILD)/faults
+IR_KIT      := $(FLOW_HOME)/platforms/asap7
+IR_LIMITS   := signoff/$(TOP).limits.toml
+IR_PENDING  ?= signoff/pending
+
+# The check reads the top's final database, the partition's LEF and the
+# committed bump list as they stand; a missing one makes it fail.
+IR_TOP_DB   ?= $(TOP_BUILD)/16_final.odb
+IR_PART_LEF ?= $(TOP_PART_LEF)
+IR_BUMPS    ?= $(TOP_BUMPS)
+
+# About one tile per 11 um of partition width. A single tile is solved as
+# well and reported as the lumped figure.
+IR_TILES    ?= 26
+
+# VDD and VSS are solved side by side, one thread each.
+IR_THREADS  ?= 1
+IR_TIME_S   ?= 840
+
+.PHONY: check-ir-spread check-ir-faults
+
+check-ir-spread check-ir-faults: THREADS := $(IR_THREADS)
+
+# Prepares the inputs in FOLDER and solves both nets there.
+# Usage: $(call ir_solve,FOLDER,BUMPS)
+define ir_solve
+	@mkdir -p $(1)
+	@rm -f $(1)/*.done $(1)/*.errors $(1)/*.voltage.csv $(1)/cell_power_*.json
+	python3 checks/ir_spread.py prepare --part-lef $(IR_PART_LEF) --tech-lef $(KIT_TECH_LEF) \
+	    --rc-tcl $(IR_KIT)/setRC.tcl --rules $(IR_KIT)/rcx_patterns.rules --settings $(TOP_FLOW)/settings.tcl \
+	    --bumps $(2) --power-csv runs/signoff.csv --limits $(IR_LIMITS) --tiles $(IR_TILES) 1 --out $(1)
+	@echo "layout: IR drop of VDD and VSS in $(1)"
+	@for net in VDD VSS; do \
+	     { $(TOP_ENV) CORNERS=tt IR_DATABASE=$(IR_TOP_DB) IR_NET=$$net IR_INPUTS=$(1)/inputs.tcl IR_OUT=$(1) \
+	       timeout $(IR_TIME_S) $(LAYOUT) checks/ir_spread.tcl > $(1)/$$net.log 2>&1 \
+	       || { echo "layout: $$net session failed"; tail -5 $(1)/$$net.log; }; } & \
+	 done; wait
+endef
+
+IR_JUDGE = python3 checks/ir_spread.py judge --limits $(IR_LIMITS) --spread $(IR_TILES) --lumped 1
+
+check-ir-spread:
+	$(call ir_solve,$(IR_BUILD)/spread,$(IR_BUMPS))
+	$(IR_JUDGE) --dir $(IR_BUILD)/spread --pending $(IR_PENDING)
+
+# The same check fed from the bumps of the westmost 50 um alone must fail
+# on its figures.
+check-ir-faults:
+	@mkdir -p $(IR_FAULTS)
+	python3 checks/ir_spread.py west-bumps --bumps $(IR_BUMPS) --width 50 --out $(IR_FAULTS)/west_bumps.toml
+	$(call ir_solve,$(IR_FAULTS),$(IR_FAULTS)/west_bumps.toml)
+	! $(IR_JUDGE) --dir $(IR_FAULTS) --pending /dev/null > $(IR_FAULTS)/judge.log
+	grep -qE "^FAIL    $(TOP)_ir_spread +VDD [0-9.]+%" $(IR_FAULTS)/judge.log
+	@echo "ir: the check failed when fed from the west edge alone"

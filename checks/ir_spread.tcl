@@ -1,0 +1,216 @@
+# =============================================================================
+# ir_spread.tcl : static IR drop of one top supply net
+# =============================================================================
+
+source [file join [file dirname [info script]] .. flow anshan_pcl setup.tcl]
+source $::env(IR_INPUTS)
+
+set net_name $::env(IR_NET)
+set out      $::env(IR_OUT)
+
+read_libraries $design_macros
+read_partition_views
+read_db $::env(IR_DATABASE)
+foreach count $ir_tile_counts {
+    read_lef -library $ir_tile_lef($count)
+}
+
+set db    [ord::get_db]
+set tech  [ord::get_db_tech]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Standard-cell power
+# -----------------------------------------------------------------------------
+# The top's own cells are powered by the timing engine at the typical corner
+# with every net toggling 0.1 times per core_clk cycle. The testbench
+# workload's activity is not read here, so this figure is an estimate.
+apply_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_power_activity -global -activity 0.1 -duty 0.5
+
+set placed   0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+        continue
+    }
+    if {[$inst isPlaced]} {
+        incr placed
+    } else {
+        incr unplaced
+    }
+}
+if {$placed > 0 && $unplaced > 0} {
+    error "$unplaced of [expr {$placed + $unplaced}] cells are unplaced"
+}
+if {$placed > 0} {
+    estimate_parasitics -placement
+    set cell_note "TT, activity 0.1, $placed cells"
+} else {
+    set cell_note "none placed"
+}
+
+# -----------------------------------------------------------------------------
+# Layer resistances and supply
+# -----------------------------------------------------------------------------
+# Ohms per square and per cut from the kit's RC settings and extraction
+# rules, as ir_spread.py reads them. The database holds none for M8 and M9.
+foreach {layer ohms} $ir_layer_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+}
+set_pdnsim_net_voltage -net VDD -voltage $ir_supply_v
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+set supply [$block findNet $net_name]
+if {$supply eq "NULL"} {
+    error "no supply net $net_name"
+}
+
+# -----------------------------------------------------------------------------
+# Partitions to straps
+# -----------------------------------------------------------------------------
+# Each partition is replaced by its M6 supply pins, drawn as straps so that
+# the top's M6-M7 vias still land on them, and later by tiles that draw its
+# power along its width.
+set partition_sites {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ir_partition} {
+        continue
+    }
+    set name [$inst getName]
+    if {[$inst getOrient] ne "R0"} {
+        error "$name is placed [$inst getOrient]; only R0 is handled"
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    lappend partition_sites [list $name $origin_x $origin_y]
+
+    foreach pin_net {VDD VSS} {
+        set net [$block findNet $pin_net]
+        set wire [odb::dbSWire_create $net ROUTED]
+        foreach mpin [[[$inst getMaster] findMTerm $pin_net] getMPins] {
+            foreach box [$mpin getGeometry] {
+                odb::dbSBox_create $wire [$box getTechLayer] \
+                    [expr {[$box xMin] + $origin_x}] [expr {[$box yMin] + $origin_y}] \
+                    [expr {[$box xMax] + $origin_x}] [expr {[$box yMax] + $origin_y}] STRIPE
+            }
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+if {[llength $partition_sites] != 4} {
+    error "found [llength $partition_sites] $ir_partition instances, expected 4"
+}
+
+# -----------------------------------------------------------------------------
+# Action banks
+# -----------------------------------------------------------------------------
+set banks 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $ir_bank_mw $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $ir_bank_mw $master] / 1000.0}]
+        incr banks
+    }
+}
+
+# Power is read after the partitions are gone, so that it holds the top's
+# cells and the banks' own views alone.
+if {$placed > 0} {
+    report_power -format json > $out/cell_power_$net_name.json
+}
+
+# -----------------------------------------------------------------------------
+# Bump sources
+# -----------------------------------------------------------------------------
+# The net's own pins become plain straps, and each bump feed point becomes a
+# 1.6 um square pin, clipped to the M9 strap under it.
+foreach bterm [$supply getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set wire [odb::dbSWire_create $supply ROUTED]
+        foreach box [$bpin getBoxes] {
+            odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+        }
+        odb::dbBPin_destroy $bpin
+    }
+}
+
+set straps {}
+foreach swire [$supply getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+set bterm [lindex [$supply getBTerms] 0]
+if {$bterm eq ""} {
+    set bterm [odb::dbBTerm_create $supply $net_name]
+}
+set source_pin [odb::dbBPin_create $bterm]
+set half [expr {round(0.8 * $dbu)}]
+set sources 0
+foreach point $ir_sources($net_name) {
+    lassign $point layer x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set under {}
+    foreach strap $straps {
+        lassign $strap x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            set under $strap
+            break
+        }
+    }
+    if {$under eq ""} {
+        error "no $net_name $layer strap under the feed point at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+    }
+    lassign $under x1 y1 x2 y2
+    odb::dbBox_create $source_pin [$tech findLayer $layer] \
+        [expr {max($x - $half, $x1)}] [expr {max($y - $half, $y1)}] \
+        [expr {min($x + $half, $x2)}] [expr {min($y + $half, $y2)}]
+    incr sources
+}
+$source_pin setPlacementStatus FIRM
+
+# -----------------------------------------------------------------------------
+# Solves
+# -----------------------------------------------------------------------------
+foreach count $ir_tile_counts {
+    set tile_watts [expr {$ir_partition_mw / 1000.0 / $count}]
+    set tiles {}
+    foreach site $partition_sites {
+        lassign $site name origin_x origin_y
+        set index 0
+        foreach {master offset} $ir_tiles($count) {
+            set tile [odb::dbInst_create $block [$db findMaster $master] ${name}_tile$index]
+            $tile setOrigin [expr {$origin_x + round($offset * $dbu)}] $origin_y
+            $tile setOrient R0
+            $tile setPlacementStatus FIRM
+            foreach pin_net {VDD VSS} {
+                [$tile findITerm $pin_net] connect [$block findNet $pin_net]
+            }
+            set_pdnsim_inst_power -inst [$tile getName] -power $tile_watts
+            lappend tiles $tile
+            incr index
+        }
+    }
+
+    set stem $out/${net_name}_$count
+    file delete -force $stem.done $stem.errors $stem.voltage.csv
+    analyze_power_grid -net $net_name -voltage_file $stem.voltage.csv -error_file $stem.errors
+
+    set done [open $stem.done w]
+    puts $done "tiles [llength $tiles]"
+    puts $done "banks $banks"
+    puts $done "sources $sources"
+    puts $done "cells $cell_note"
+    close $done
+
+    foreach tile $tiles {
+        odb::dbInst_destroy $tile
+    }
+}

@@ -11,6 +11,8 @@ include tools/equivalence.mk
 EQUIV_BUILD        := $(BUILD)/equivalence
 EQUIV_PART_NETLIST ?= $(PART_BUILD)/16_final.v
 EQUIV_TOP_NETLIST  ?= $(TOP_BUILD)/16_final.v
+EQUIV_PART_HINTS   ?= $(PART_BUILD)/synth_stages
+EQUIV_TOP_HINTS    ?= $(TOP_BUILD)/synth_stages
 EQUIV_STAGES       ?= pcl_search_final anshan_pcl_final
 
 # -----------------------------------------------------------------------------
@@ -31,7 +33,7 @@ EQUIV_TOP_LIBS  := $(EQUIV_CELL_LIBS) $(foreach macro,$(TOP_MACROS),$(EQUIV_LIB_
 # scan outputs are left out on both sides because the RTL ties them low.
 # Usage: $(call part_equivalence,WORK,NETLIST)
 part_equivalence = $(call equivalence_prove,$(1),$(PART),$(PART_RTL),$(EQUIV_PART_LIBS),,$(2), \
-    core_clk,scan_out,scan_en=0,,$(PART_BUILD)/synth_stages)
+    core_clk,scan_out,scan_en=0,,$(EQUIV_PART_HINTS))
 
 check-equivalence-part: $(filter pcl_search_final,$(EQUIV_STAGES))
 	$(call part_equivalence,$(EQUIV_BUILD)/$(PART),$(EQUIV_PART_NETLIST))
@@ -44,9 +46,16 @@ check-equivalence-part: $(filter pcl_search_final,$(EQUIV_STAGES))
 # scan inputs are tied low in the RTL and carry the top's chains in the
 # netlist, so the copy ties them low. The chains themselves are covered by the
 # scan checks.
+# The top's registers are left free rather than paired one to one. A pairing
+# proof gave no answer on the top, whose reset passes a synchronizer and a
+# 16-cycle stretch before any register sees it. The free proof still covers
+# every power-up state of the netlist and every input, resets included.
+# Usage: $(call top_equivalence,WORK,NETLIST)
+top_equivalence = $(call equivalence_prove,$(1),$(TOP),$(TOP_RTL),$(EQUIV_TOP_LIBS),$(PART),$(2), \
+    core_clk fabric_clk,scan_out,scan_en=0,$(PART):scan_in:16,$(EQUIV_TOP_HINTS),free)
+
 check-equivalence-top: $(filter anshan_pcl_final,$(EQUIV_STAGES))
-	$(call equivalence_prove,$(EQUIV_BUILD)/$(TOP),$(TOP),$(TOP_RTL),$(EQUIV_TOP_LIBS),$(PART), \
-	    $(EQUIV_TOP_NETLIST),core_clk fabric_clk,scan_out,scan_en=0,$(PART):scan_in:16,$(TOP_BUILD)/synth_stages)
+	$(call top_equivalence,$(EQUIV_BUILD)/$(TOP),$(EQUIV_TOP_NETLIST))
 	python3 checks/equivalence.py --level $(TOP) --result $(EQUIV_BUILD)/$(TOP)/result.txt
 
 check-equivalence: check-equivalence-part check-equivalence-top
@@ -54,16 +63,23 @@ check-equivalence: check-equivalence-part check-equivalence-top
 # -----------------------------------------------------------------------------
 # The proof fails on a changed gate
 # -----------------------------------------------------------------------------
-# The first three-input AND whose output reaches a memory pin through buffers
-# becomes an OR of the same size. The proof has to find the difference, not
+# In the partition, the first three-input AND whose output reaches a memory
+# pin through buffers becomes an OR of the same size. The top has no AND in
+# front of its boxes, so there the first two-input AND that reaches an output
+# port through buffers is changed. Each proof has to find the difference, not
 # merely give no answer.
 EQUIV_FAULTS := $(EQUIV_BUILD)/faults
 
-check-equivalence-faults: $(filter pcl_search_final,$(EQUIV_STAGES))
+check-equivalence-faults: $(filter pcl_search_final anshan_pcl_final,$(EQUIV_STAGES))
 	@mkdir -p $(EQUIV_FAULTS)
 	$(EQUIV_JOB) fault --netlist $(EQUIV_PART_NETLIST) --out $(EQUIV_FAULTS)/$(PART)_or_gate.v
 	$(call part_equivalence,$(EQUIV_FAULTS)/$(PART)_or_gate,$(EQUIV_FAULTS)/$(PART)_or_gate.v)
 	! python3 checks/equivalence.py --level $(PART) --result $(EQUIV_FAULTS)/$(PART)_or_gate/result.txt \
 	    --pending /dev/null > $(EQUIV_FAULTS)/$(PART)_or_gate.log
 	grep -q "^FAIL    $(PART)_equivalence .*not equal" $(EQUIV_FAULTS)/$(PART)_or_gate.log
-	@echo "equivalence: the changed gate was found"
+	$(EQUIV_JOB) fault --netlist $(EQUIV_TOP_NETLIST) --inputs 2 --ports --out $(EQUIV_FAULTS)/$(TOP)_or_gate.v
+	$(call top_equivalence,$(EQUIV_FAULTS)/$(TOP)_or_gate,$(EQUIV_FAULTS)/$(TOP)_or_gate.v)
+	! python3 checks/equivalence.py --level $(TOP) --result $(EQUIV_FAULTS)/$(TOP)_or_gate/result.txt \
+	    --pending /dev/null > $(EQUIV_FAULTS)/$(TOP)_or_gate.log
+	grep -q "^FAIL    $(TOP)_equivalence .*not equal" $(EQUIV_FAULTS)/$(TOP)_or_gate.log
+	@echo "equivalence: the changed gates were found"

@@ -183,8 +183,8 @@ estimate_parasitics -placement
 # The partition's own latency is read from its timing view: the midpoint of
 # its earliest and latest register, at the slew that reaches its pin. Delay
 # buffers go in at the root of the register tree or of the partition feed,
-# whichever is earlier, until the top's mean register arrival is within half
-# a buffer of the partitions'.
+# whichever is earlier, until the partitions' registers trail the top's mean
+# register arrival by clock_balance_lag, within half a buffer.
 proc view_latency {view slew} {
     set file [open $view]
     set text [read $file]
@@ -242,11 +242,12 @@ for {set round 0} {$round <= $clock_delay_rounds} {incr round} {
     set target [expr {[partition_arrival $partition_pins $corner] + $inner}]
     set mean   [mean_clock_arrival core_clk $corner]
     puts [format "clock balance: partition registers %.1f ps, top registers %.1f ps" $target $mean]
-    if {abs($target - $mean) < $clock_delay_step / 2.0 || $round == $clock_delay_rounds} {
+    set gap [expr {$target - $mean - $clock_balance_lag}]
+    if {abs($gap) < $clock_delay_step / 2.0 || $round == $clock_delay_rounds} {
         break
     }
     # The earlier side gets one more delay buffer ahead of its root.
-    set delayed [expr {$target > $mean ? $tree_root : [$feed_root findITerm A]}]
+    set delayed [expr {$gap > 0 ? $tree_root : [$feed_root findITerm A]}]
     insert_buffer -buffer_cell $clock_delay_buffer -location [list $root_x $feed_y] \
         -load_pins [list [[$delayed getInst] getName]/[[$delayed getMTerm] getName]] \
         -buffer_name clock_delay -net_name clock_delay_net

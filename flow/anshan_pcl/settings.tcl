@@ -178,6 +178,11 @@ set clock_delay_buffer BUFx12_ASAP7_75t_R
 set clock_delay_step   40.0
 set clock_delay_rounds 8
 
+# The tree's estimates put the partition feed 115 ps later and the register
+# tree 52 ps later than the routed database did at SS (layout T6), so the
+# partitions' registers are balanced here to trail the top's by 63 ps.
+set clock_balance_lag 63.0
+
 # Hold is repaired to a margin after the tree and global routing.
 set hold_margin        10.0
 

@@ -664,7 +664,23 @@ M8      horizontal  top         straps
 M9      vertical    top         straps under the bumps, fed at every bump
 ======  ==========  ==========  ================================================
 
-The top regions use the partition's arrangement on M1 to M6. The IR-drop limit
+The top regions use the partition's arrangement on M1 to M6. The top's
+straps above M6 are sized as shown below. M8 and M9 are as wide as the layers
+allow, at the 1 um spacing that straps of 1 um and more need. Over each
+partition the M7 straps are paired closer, and one VSS and VDD pair stands
+astride the partition's centre line.
+
+============================  ========  =========  ========================
+Straps                        Width     Spacing    Pitch for each rail
+============================  ========  =========  ========================
+M7 over the top regions       0.544 um  4.856 um   10.8 um
+M7 over the partitions        0.544 um  0.100 um   5.4 um
+M8                            2.0 um    1.0 um     6.0 um
+M9                            2.0 um    1.0 um     6.0 um
+============================  ========  =========  ========================
+
+Each bump feeds every M9 strap of its rail that runs under its 16 um pad, at
+points 2 um apart along the pad. The IR-drop limit
 of 3% per rail is shared between the levels, because their drops add, as shown
 below. The split is derived in section 13.9.
 

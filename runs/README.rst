@@ -34,6 +34,8 @@ P10    c719b53  pcl_search  GDS              +3.4     0          +5.1    0      
 T3     0c2fb4a  anshan_pcl  GDS              -1.4     n/a        +5.3    0         0      +3,040 hold
 T4     80df9fa  anshan_pcl  GDS              +9.3     0          -6.5    0         0      see record
 T5     c719b53  anshan_pcl  GDS              -0.9     -0.9       +1.2    0         0      see record
+T6     f2b2eac  anshan_pcl  GDS              +0.7     0          +0.5    0         0      see record
+T7     0bf22c0  anshan_pcl  GDS              +1.4     0          +3.0    0         0      see record
 =====  =======  ==========  ===============  =======  =========  ======  ========  =====  ============
 
 From P4 on, WNS is read with SS alone in the final stage, as sign-off reads
@@ -56,6 +58,9 @@ Records:
 * ``t3_top_clock_and_route.rst``: the top's clock structure, first routing
   and GDS.
 * ``s4_first_top_signoff.rst``: first whole sign-off run of the top.
+* ``t6_top_grid_and_balance.rst``: T6 and T7, the top's grid against the
+  sign-off analysis's partition load, port buffers, the last hold ends and
+  the tree balance after routing; whole sign-off run S5.
 
 The function checks of the sign-off command were run as shown below.
 

@@ -78,5 +78,52 @@ proc pad_hold_ends {margin buffer_cell setup_room} {
 }
 puts "hold ends padded: [pad_hold_ends $eco_hold_margin $port_buffer_cell $hold_pad_setup_room]"
 
+# Sign-off's own extraction put the key_valid end of T7 8 ps below this
+# session at FF (-1.3 against +6.8 ps), through a later capture clock, and
+# that path had no room for a buffer. Ends under hold_vt_margin step cells of
+# their hold path, from the end backwards, to the regular threshold voltage,
+# where the cell's output has hold_vt_setup_room of setup, and keeps half of
+# it after the swap. The cells keep their footprint, so no wire moves.
+proc slow_hold_paths {margin setup_room} {
+    set db      [ord::get_db]
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        set end    [get_property $path_end endpoint]
+        set points [lreverse [get_property $path_end points]]
+        foreach point $points {
+            if {[get_property $end slack_min] >= $margin} {
+                break
+            }
+            set pin  [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]
+                || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base]
+                || [get_property $pin slack_max] < $setup_room} {
+                continue
+            }
+            set regular [$db findMaster ${base}_ASAP7_75t_R]
+            if {$regular eq "NULL"} {
+                continue
+            }
+            set inst     [[ord::get_db_block] findInst [get_full_name $cell]]
+            set original [$inst getMaster]
+            $inst swapMaster $regular
+            if {[get_property $pin slack_max] < $setup_room / 2.0} {
+                $inst swapMaster $original
+                continue
+            }
+            incr swapped
+        }
+        puts [format "hold end %s: %.1f ps" [get_full_name $end] [get_property $end slack_min]]
+    }
+    return $swapped
+}
+puts "hold path cells made regular: [slow_hold_paths $hold_vt_margin $hold_vt_setup_room]"
+
 eco_finish 15_eco_hold
 eco_save   15_eco_hold

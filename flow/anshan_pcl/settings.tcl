@@ -192,6 +192,8 @@ set hold_margin        10.0
 set eco_setup_margin    10.0
 set eco_hold_margin      5.0
 set hold_pad_setup_room 35.0
+set hold_vt_margin      10.0
+set hold_vt_setup_room   8.0
 
 # Percent of the slew limit kept in hand by slew repair on the routed
 # database: an ICG's SE pin read under the limit there and 334 ps against

@@ -36,6 +36,7 @@ T4     80df9fa  anshan_pcl  GDS              +9.3     0          -6.5    0      
 T5     c719b53  anshan_pcl  GDS              -0.9     -0.9       +1.2    0         0      see record
 T6     f2b2eac  anshan_pcl  GDS              +0.7     0          +0.5    0         0      see record
 T7     0bf22c0  anshan_pcl  GDS              +1.4     0          +3.0    0         0      see record
+T8     bcee522  anshan_pcl  GDS              +1.5     0          +5.1    0         0      see record
 =====  =======  ==========  ===============  =======  =========  ======  ========  =====  ============
 
 From P4 on, WNS is read with SS alone in the final stage, as sign-off reads
@@ -58,7 +59,7 @@ Records:
 * ``t3_top_clock_and_route.rst``: the top's clock structure, first routing
   and GDS.
 * ``s4_first_top_signoff.rst``: first whole sign-off run of the top.
-* ``t6_top_grid_and_balance.rst``: T6 and T7, the top's grid against the
+* ``t6_top_grid_and_balance.rst``: T6 to T8, the top's grid against the
   sign-off analysis's partition load, port buffers, the last hold ends and
   the tree balance after routing; whole sign-off run S5.
 
@@ -89,4 +90,7 @@ S3     c719b53  pcl_search  P10     SIGNOFF PASS: 27 passed; setup +5.9 ps, hold
 S4     f0d4493  anshan_pcl  T5      FAIL (run not ended when recorded): structure, equiv,
                                     rtl, electrical, slack (hold -2.1 ps), ir (7.40%);
                                     20 passed
+S5     19df5c8  anshan_pcl  T7      FAIL: slack (hold -1.3 ps at FF), clocks (port
+                                    registers 38 ps from the mean); open: ir (2.66%,
+                                    tool); 26 passed, DRC and LVS among them
 =====  =======  ==========  ======  ====================================================

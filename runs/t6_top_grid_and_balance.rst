@@ -117,7 +117,52 @@ func, SS, hold                 -18.1 ps   +7.8 ps
 The delay buffer is 26 ps at the tree stage, so the balance cannot come
 closer than about 13 ps, and the flat port paths keep most of the remainder.
 
-5 Sign-off run S5
+5 Hold on sign-off's extraction (T8)
+====================================
+
+Run S5 found ``key_valid`` to ``u_key_input.count[1]`` 1.3 ps short at FF,
+where this flow read +6.8 ps with FF alone. The capture clock was 5 ps later
+and the reference register 2.4 ps earlier on sign-off's own extraction, and
+the path had no pin with room for a buffer (setup at SS was 7 to 17 ps on its
+branches). T8 (bcee522) adds a step to the routed hold stage: each end under
+10 ps steps cells of its hold path, from the end backwards, from SLVT or LVT
+to RVT, where the cell has 8 ps of setup, and any swap that leaves under 4 ps
+is undone. A first version without that undo swapped 146 cells and ended at
+-7.7 ps setup; the kept one swapped 135.
+
+==========================  =========  =========
+Sign-off timing             T7 (S5)    T8
+==========================  =========  =========
+Setup, SS                   +5.9 ps    +5.6 ps
+Hold, FF                    -1.3 ps    +0.8 ps
+==========================  =========  =========
+
+T8 was judged with ``signoff run --only slack,clocks`` on a copy of the
+configuration that points at its build folder; it has had no whole run.
+
+6 Sign-off run S5
 =================
 
-To be completed when run S5 ends.
+Run S5 (``signoff run signoff/anshan_pcl.toml --record -j 9``, commit
+19df5c8, layout T7) took about 2 hours 10 minutes, most of it the DRC deck on
+773 of the die's 3,864 windows. Its verdict::
+
+    SIGNOFF FAIL anshan_pcl (not signed off): 26 passed; failed: slack,
+    clocks; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failures were:
+
+* slack: ``hold/func/FF`` and ``hold/shift/FF`` -1.3 ps on ``key_valid`` to
+  ``u_key_input.count[1]`` (section 5).
+* clocks: ``port_skew/func/SS/core_clk`` 38.0 ps against 34.5 ps,
+  ``u_east.res_rule[7]`` at 651.5 ps against a mean of 689.5 ps; 69 of 732
+  port registers over. The flow's own extraction puts the east region's
+  leaves 30 ps ahead of the mean as well, while the tree stage's estimates
+  had them at it. The long branch east is faster once routed. This is open.
+* ir: 2.45% on VDD and 2.66% on VSS, pending as a tool limitation
+  (section 1).
+
+DRC passed with only the rules that stock blocks break too (1,031,778
+markers, not judged), and LVS passed with the metal traced to every pin.
+Power on the workload is 999.7 mW. Levels passed on the partition's run S3
+with the same GDS, and mutants gave 30 of 30 and 18 of 20 again.

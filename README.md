@@ -14,17 +14,20 @@ SRAM macros (32 per partition and 4 action banks).
 
 The picture shows one routed partition (run P10): lane pairs 0 and 1, the
 tree column with its channel, and lane pairs 2 and 3, from west to east, under
-the M5 and M6 supply straps. The routed top is in
+the M5 and M6 supply straps. The routed top (run T7) is in
 `doc/pictures/anshan_pcl_routed.png`.
 
 ## Status
 
 The design is **not signed off**. Both levels are built from RTL to GDS by
 make. The search partition is signed off: its whole sign-off run S3 on layout
-P10 (commit c719b53) gives SIGNOFF PASS. The top is routed and streamed to
-GDS (T5); its first whole sign-off run S4 fails on IR drop (7.40% against
-2.25%), 2.1 ps of hold at FF, four unbuffered ports and the partitions'
-scan pins in the equivalence checks, and passes the rest that it reached.
+P10 (commit c719b53) gives SIGNOFF PASS. The top has a new power grid, port
+buffers and tree balance (layouts T6 to T8). Its whole sign-off run S5 on T7
+(commit 19df5c8) passed 26 checks, DRC and LVS among them, and failed three:
+hold at FF (-1.3 ps on key_valid, answered in T8, whose timing passes in
+sign-off), the port registers' clock skew (the east region 38 ps early
+against 34.5 ps) and IR drop (2.66% against 2.25%, pending as a limit of the
+tool's load model, see Open).
 What is closed and what is open is listed below; every open item stands in
 `signoff/pending`.
 
@@ -34,25 +37,27 @@ What is closed and what is open is listed below; every open item stands in
 |---|---|---|
 | Core clock 690 ps at SS, setup, partition | +5.9 ps (sign-off, every mode and corner) | S3 on P10, c719b53 |
 | Hold at FF, partition | +1.3 ps (sign-off) | S3 on P10, c719b53 |
-| Core clock 690 ps at SS, top | met in sign-off; -0.9 ps in the flow's timer (open) | S4 on T5, f0d4493 |
-| Hold at FF, top | -2.1 ps on key_valid (sign-off, open) | S4 on T5, f0d4493 |
-| Fabric clock 1250 ps, AHB 600 ps each way | met at the top, flow's timer | T5, c719b53 |
-| Flat timing across the levels | -1.8 ps on key_ready at SS (open); every other mode and corner met | P10 and T5, c719b53 |
+| Core clock 690 ps at SS, top | +5.6 ps (sign-off, `--only slack`) | T8, bcee522 |
+| Hold at FF, top | +0.8 ps (sign-off, `--only slack`); -1.3 ps on T7 in S5 | T8, bcee522; S5 on T7, 19df5c8 |
+| Fabric clock 1250 ps, AHB 600 ps each way | met at the top (sign-off) | S5 on T7, 19df5c8 |
+| Port registers within 5% of the period of the mean clock arrival, top | east region 38 ps early against 34.5 ps (open) | S5 on T7, 19df5c8 |
+| Flat timing across the levels | -7.1 ps setup on res_action[26] at SS (open); every other mode and corner met | P10 and T7, 0bf22c0 |
 | Round-one lookups per 1000 cycles >= 1000 | 1000 | S3, bench run `+test=workload` |
 | Round-two lookups per 1000 cycles >= 500 | 500 | S3, bench run `+test=workload` |
 | Round-one latency <= 36 cycles | 34 cycles | S3, bench run `+test=workload` |
 | Utilization 62% in the partition | 61.7% (cells, taps and macros over the core) | S3 on P10, c719b53 |
-| Channels between partitions <= 10 um | 9.97 um | T2, 778855f |
-| Outline 5:1 | 1376.1 x 274.9 um (5.01) | T2, 778855f |
-| SLVT <= 28% of cells | 18.9% partition, 1.1% top | P10, T5, c719b53 |
-| Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | CI run, c719b53 |
-| Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | CI run, c719b53 |
+| Channels between partitions <= 10 um | 9.97 um | T7, 0bf22c0 |
+| Outline 5:1 | 1376.1 x 274.9 um (5.01) | T7, 0bf22c0 |
+| SLVT <= 28% of cells | 18.9% partition, 2.3% top | P10, T7 |
+| Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | P10, T7 |
+| Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P10, T7 |
 | Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S3 on P10, c719b53 |
-| Static IR drop 2.25% top, with bump feed points | 5.98% VDD, 7.40% VSS (open) | S4 on T5, f0d4493 |
+| Static IR drop 2.25% top, with bump feed points | sign-off 2.45% VDD, 2.66% VSS (open, tool's load model); own check with the partitions' current spread 1.29% VDD, 1.50% VSS | S5 on T7, 19df5c8; own check on T7 |
 | Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, c719b53 |
 | No control output unknown after reset | passes at both levels and on the RTL | CI run, c719b53 |
 | Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, c719b53 |
-| Sign-off (`signoff run`) | partition SIGNOFF PASS (S3); top FAIL (S4, see Open) | S3, S4 |
+| Netlist equal to the RTL | partition proved register by register; top proved with registers free | P10; T7 |
+| Sign-off (`signoff run`) | partition SIGNOFF PASS (S3); top FAIL (S5, see Open) | S3, S5 |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
@@ -99,29 +104,42 @@ pitch with 9.97 um channels, between the west and east regions.
   mode and corner, clocks, electrical limits, IR drop, power, DRC, LVS,
   routing, equivalence, RTL match, crossings, gate simulation, coverage and
   mutants.
+- The top's sign-off checks other than those listed under Open: lock,
+  design, bench, coverage, mutants (top 30 of 30 and 18 of 20), size,
+  structure, crossings, equivalence, RTL match, gate simulation, placement,
+  macros, grid, routing, DRC, LVS, parasitics, corners, power (1.0 W),
+  electrical limits (every port buffered), constraints, exceptions, levels
+  and goals (S5 on T7).
 - Own checks of both levels, each with a fault case that fails: floorplan and
   scan targets, scan chain trace and shift simulation, four-state reset
   simulation, macro pin access, channel overflow, hold cells, clock skew and
-  insertion delay, flat timing, flow slack and router markers, and the
-  partition's proof of equivalence to its RTL.
+  insertion delay, flat timing, flow slack and router markers, IR drop of the
+  top with each partition's current spread over its area, and each level's
+  proof of equivalence to its RTL (the partition's register by register, the
+  top's with registers free).
 
 ## Open
 
-- Top, sign-off run S4 (`runs/s4_first_top_signoff.rst`): static IR drop
-  5.98% and 7.40% against 2.25%, the grid over the partitions not yet sized
-  for their current; hold -2.1 ps at FF on key_valid; four ports without a
-  buffer; the partitions' scan_in pins, joined to the chains at layout, in
-  the equivalence and RTL checks. DRC and mutants had not ended when it was
-  recorded.
-- Top: setup -0.9 ps at SS in the flow's timer on the key tag inputs
-  (`anshan_pcl_final_setup`), met in sign-off.
-- Flat timing across the levels misses by 1.8 ps on key_ready at SS
-  (`anshan_pcl_flat_timing`).
-- The top's register tree is balanced against the partitions' registers on
-  the clock tree stage's wire estimates; after routing it lags them by about
-  48 ps at SS (`runs/t3_top_clock_and_route.rst`).
-- Equivalence of the top's netlist gives no answer
-  (`anshan_pcl_equivalence`); the partition's is proved.
+- Top static IR drop: sign-off reads 2.45% (VDD) and 2.66% (VSS) against
+  2.25% (S5). Its analysis takes each partition's 0.24 W in at one point on
+  each of the partition's 47 M6 supply pins, on the partition's centre line,
+  and the widest legal M8 and M9 cannot carry that sideways to the bump
+  columns within the limit (`runs/t6_top_grid_and_balance.rst`). The row
+  `anshan_pcl:ir` is pending as a tool limitation, and the own check
+  `anshan_pcl_ir_spread` stands in: 1.29% and 1.50% with each partition's
+  current spread over 26 tiles, 2.53% and 2.66% with one tile, close to
+  sign-off's figure.
+- Top port registers: the east region's registers arrive 38 ps before the
+  mean at SS in sign-off (limit 34.5 ps, S5). The clock tree stage's wire
+  estimates put them at the mean; the long branch east is faster once
+  routed.
+- Top hold at FF: -1.3 ps on key_valid in S5 on T7; the routed hold stage now
+  moves hold paths to regular-threshold cells (T8), and sign-off's timing
+  check passes on T8 (+0.8 ps), which has had no whole sign-off run yet.
+- Flat timing across the levels misses by 7.1 ps on res_action[26] at SS
+  (`anshan_pcl_flat_timing`): the partitions' registers lead the top's by
+  17 ps after routing, and the flat session's port budgets refer to the mean
+  of all registers.
 - Mutant survivors: the lane-reset terms (seen at no port) and two
   prefix-length count bits (`tb/README.rst`, section 5).
 - Revision 2 (the spare-bit ECO).

@@ -27,8 +27,8 @@ buffers and tree balance (layouts T6 to T8). Its whole sign-off run S5 on T7
 hold at FF (-1.3 ps on key_valid, answered in T8, whose timing passes in
 sign-off), the port registers' clock skew (the east region 38 ps early
 against 34.5 ps) and IR drop (2.66% against 2.25%, pending as a limit of the
-tool's load model, see Open).
-What is closed and what is open is listed below; every open item stands in
+tool's load model, see Open). What is closed and what is open is listed
+below; each open item that the current flow still misses stands in
 `signoff/pending`.
 
 ### Targets against measured results

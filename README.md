@@ -53,9 +53,9 @@ below; each open item that the current flow still misses stands in
 | Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P10, T7 |
 | Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S3 on P10, c719b53 |
 | Static IR drop 2.25% top, with bump feed points | sign-off 2.45% VDD, 2.66% VSS (open, tool's load model); own check with the partitions' current spread 1.29% VDD, 1.50% VSS | S5 on T7, 19df5c8; own check on T7 |
-| Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, c719b53 |
-| No control output unknown after reset | passes at both levels and on the RTL | CI run, c719b53 |
-| Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, c719b53 |
+| Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, bcee522 |
+| No control output unknown after reset | passes at both levels and on the RTL | CI run, bcee522 |
+| Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, bcee522 |
 | Netlist equal to the RTL | partition proved register by register; top proved with registers free | P10; T7 |
 | Sign-off (`signoff run`) | partition SIGNOFF PASS (S3); top FAIL (S5, see Open) | S3, S5 |
 
@@ -171,10 +171,10 @@ sign-off on each placed level and the sign-off command's placement, macro,
 grid and routing checks on each final layout, the flow reports (negative
 slack or router markers not in `signoff/pending` fail), the proof of each
 level's last netlist against its RTL, and the project's own checks with their
-fault cases. From a clean clone with an empty HOME it passed in 88 minutes at
-commit c719b53, on this project's 15-core machine while two sign-off runs
-shared it and with the mutant checks on 4 cores (`MUTANT_CORES=4`; CI uses
-12).
+fault cases. From a clean clone with an empty HOME it passed in 98 minutes at
+commit bcee522 (the commits after it change only documents and pending rows),
+on this project's 15-core machine while a whole sign-off run shared it, with
+the mutant checks on 4 cores (`MUTANT_CORES=4`; CI uses 12).
 
 ### Tools needed
 

@@ -20,6 +20,47 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 eco_begin $::env(RESULTS)/13_detail_route.spef
 
 # -----------------------------------------------------------------------------
+# Early clock leaves
+# -----------------------------------------------------------------------------
+# The tree stage's estimates put the east region's leaves at the mean arrival
+# of the register tree; once routed, their registers came 30 ps (flow) to
+# 38 ps (sign-off run S5) ahead of it, against the 34.5 ps that the port
+# registers may stand from the mean (5% of the period). A leaf buffer whose
+# registers average more than leaf_early_limit ahead of the mean gets a delay
+# buffer at its input, beside it.
+set found [::clock_arrival::sinks core_clk]
+if {[dict size $found] != 1} {
+    error "expected register arrivals at one corner, found [dict keys $found]"
+}
+set arrivals [lindex $found 1]
+set mean     [::clock_arrival::mean $arrivals]
+set leaves   [dict create]
+dict for {pin time} $arrivals {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    if {[string match clkbuf_leaf_* $leaf]} {
+        dict lappend leaves $leaf $time
+    }
+}
+set delayed 0
+dict for {leaf times} $leaves {
+    set lead [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$lead <= $leaf_early_limit} {
+        continue
+    }
+    set location [[[ord::get_db_block] findInst $leaf] getLocation]
+    insert_buffer -buffer_cell $clock_delay_buffer -location [list \
+        [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -load_pins [list $leaf/A] -buffer_name early_leaf_delay -net_name early_leaf_net
+    puts [format "early clock leaf %s: %d registers %.1f ps ahead of the mean" $leaf [llength $times] $lead]
+    incr delayed
+}
+puts [format "early clock leaves: %d of %d delayed, mean arrival %.1f ps" $delayed [dict size $leaves] $mean]
+
+# -----------------------------------------------------------------------------
 # Input port buffers
 # -----------------------------------------------------------------------------
 # Hold repair before routing made many input port buffers into delay cells,

@@ -195,6 +195,10 @@ set hold_pad_setup_room 35.0
 set hold_vt_margin      10.0
 set hold_vt_setup_room   8.0
 
+# A clock leaf whose registers average more than this ahead of the mean
+# arrival after routing gets a delay buffer (ps).
+set leaf_early_limit    20.0
+
 # Percent of the slew limit kept in hand by slew repair on the routed
 # database: an ICG's SE pin read under the limit there and 334 ps against
 # 320 ps after extraction.

@@ -86,6 +86,33 @@ foreach port [get_ports -filter "direction == input"] {
 puts "input port buffers: $restored delay cells made plain buffers"
 
 # -----------------------------------------------------------------------------
+# Output port delay cells
+# -----------------------------------------------------------------------------
+# Hold repair before routing padded the result outputs against the east
+# region's early clock, which the leaf step above has since delayed. Where an
+# output now has less than the output margin, the larger delay cells on its
+# path become the smallest one, and the hold stage pads again only where the
+# fast corner misses. The margin is wider than the setup margin because the
+# flat timing of both levels refers the output budgets to a mean arrival
+# about 10 ps earlier than the top's own (layout T9).
+set lighter [$db findMaster $output_delay_cell]
+set lightened 0
+foreach port [get_ports -filter "direction == output"] {
+    if {[get_property $port slack_max] >= $output_setup_margin} {
+        continue
+    }
+    foreach cell [get_fanin -to $port -flat -only_cells] {
+        set master [get_property $cell ref_name]
+        if {![string match HB* $master] || $master eq $output_delay_cell} {
+            continue
+        }
+        [[ord::get_db_block] findInst [get_full_name $cell]] swapMaster $lighter
+        incr lightened
+    }
+}
+puts "output port delay cells: $lightened made $output_delay_cell"
+
+# -----------------------------------------------------------------------------
 # Delay cells over the slew limit
 # -----------------------------------------------------------------------------
 puts "delay cells over the slew limit: [plain_slow_delay_cells $delay_cell_slew_limit $port_buffer_cell]\

@@ -199,6 +199,11 @@ set hold_vt_setup_room   8.0
 # arrival after routing gets a delay buffer (ps).
 set leaf_early_limit    20.0
 
+# Setup slack under which the delay cells on an output port's path become
+# the smallest delay cell after routing (ps)
+set output_setup_margin 20.0
+set output_delay_cell   HB1xp67_ASAP7_75t_R
+
 # Percent of the slew limit kept in hand by slew repair on the routed
 # database: an ICG's SE pin read under the limit there and 334 ps against
 # 320 ps after extraction.

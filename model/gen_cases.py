@@ -9,9 +9,9 @@ from collections import Counter
 from dataclasses import replace
 from pathlib import Path
 
-from pcl_model.constants import LANES, LEVELS
+from pcl_model.constants import LANES, LEVELS, PARTS
 from pcl_model.lookup import linear_search, lookup, walk
-from pcl_model.rules import ADDRESS_BITS, FLAG_ACK, FLAG_RST, Key, Rule
+from pcl_model.rules import ADDRESS_BITS, FLAG_ACK, FLAG_RST, PROTO_TCP, Key, Rule
 from pcl_model.stimulus import Stimulus, unique_tags
 from pcl_model.tables import Encoding, TableImage, TreeWriter, table_writes, action_write
 from pcl_model.tree import (Leaf, Subset, build_trees, group_rules, grow, partition_rebuild_fits,
@@ -20,7 +20,7 @@ from pcl_model.vectors import Case, write_case
 
 REPO = Path(__file__).resolve().parents[1]
 SEEDS = {"random": 101, "workload_r1": 202, "workload_r2": 303, "dr02": 404,
-         "dr03": 505, "dr01": 606, "dr04": 707, "edges": 808}
+         "dr03": 505, "dr01": 606, "dr04": 707, "edges": 808, "spare": 909}
 
 
 # -----------------------------------------------------------------------------
@@ -510,8 +510,161 @@ def case_edges(seed):
                 expect_r2=results_r2)
 
 
+# -----------------------------------------------------------------------------
+# spare: the spare bit of revision 2
+# -----------------------------------------------------------------------------
+FLAG_COMBINATIONS = (0, FLAG_ACK, FLAG_RST, FLAG_ACK | FLAG_RST)
+SPARE_KINDS = ("tcp_spare", "other_spare", "tcp", "flag_mask")
+OTHER_PROTOCOLS = ((PROTO_TCP, True), (17, True), (17, False), (1, False), (47, False))
+FLAG_MASKED = ((True, 0x10, 0x00), (True, 0x04, 0x00), (True, 0x14, 0x00), (True, 0x04, 0x04),
+               (True, 0x10, 0x10), (False, 0x12, 0x10))
+
+
+def spare_rule(stimulus, number, source, kind, turn):
+    """Rule exact in the top 32 source bits, with protocol, spare bit and flags set by kind."""
+    rng = stimulus.rng
+    src_len = rng.choice((32, 48, 64, 96, 128))
+    dst_len = rng.choice((0, 0, 8, 16))
+    sport = stimulus.port_range(rng.choice(("any", "any", "range")))
+    dport = stimulus.port_range(rng.choice(("any", "exact", "range")))
+    proto, proto_any = PROTO_TCP, False
+    if kind == "tcp_spare":
+        spare = True
+        mask, value = rng.choice(((0, 0), (0, 0), (0x02, 0x02), (0x01, 0), (0x22, 0x20)))
+    elif kind == "other_spare":
+        proto, proto_any = OTHER_PROTOCOLS[turn % len(OTHER_PROTOCOLS)]
+        spare, mask, value = True, 0, 0
+    elif kind == "tcp":
+        spare = False
+        mask, value = rng.choice(((0, 0), (0, 0), (0x02, 0), (0x01, 0x01)))
+    else:
+        spare, mask, value = rng.choice(FLAG_MASKED)
+    return Rule(number, src=source << 96 | rng.getrandbits(96), src_len=src_len,
+                dst=rng.getrandbits(ADDRESS_BITS), dst_len=dst_len,
+                sport_lo=sport[0], sport_hi=sport[1], dport_lo=dport[0], dport_hi=dport[1],
+                proto=proto, proto_any=proto_any, zone=rng.randrange(8), zone_any=rng.random() < 0.8,
+                flags_value=value | rng.getrandbits(8) & ~mask, flags_mask=mask, spare=spare)
+
+
+def spare_kind(rule):
+    if not rule.spare:
+        return "tcp" if rule.is_tcp else "plain"
+    return "tcp_spare" if rule.is_tcp else "other_spare"
+
+
+def case_spare(seed):
+    rng = random.Random(seed)
+    stimulus = Stimulus(rng)
+
+    # Both trees of every partition hold 16 rules, each alone in its top 32
+    # source bits but for the pairs made below, so that each tree splits once
+    # into two full leaves. Lanes follow rule number, and every lane of every
+    # partition holds each kind once. The lower half of the rule numbers goes
+    # to the tree searched first, so a hit there decides in round one and a
+    # miss needs round two.
+    sources = sorted(rng.sample(range(1 << 32), 32 * PARTS))
+    drawn = sorted(numbers(rng, 32 * PARTS))
+    low, high = drawn[:16 * PARTS], drawn[16 * PARTS:]
+    rng.shuffle(low)
+    rng.shuffle(high)
+    subsets = []
+    planned = {}
+    turn = 0
+    for part in range(PARTS):
+        kinds = [rng.sample(SPARE_KINDS, len(SPARE_KINDS)) for _ in range(LANES)]
+        first_tree = 0 if part < 2 else 1
+        for tree in range(2):
+            pool = low if tree == first_tree else high
+            rules = []
+            for leaf in range(2):
+                slot = 2 * tree + leaf
+                start = 32 * part + 8 * slot
+                leaf_sources = rng.sample(sources[start:start + LANES], LANES)
+                leaf_rules = []
+                for lane, number in enumerate(sorted(pool.pop() for _ in range(LANES))):
+                    leaf_rules.append(spare_rule(stimulus, number, leaf_sources[lane], kinds[lane][slot], turn))
+                    planned[number] = (part, lane)
+                    turn += 1
+
+                # A plain TCP rule in a later lane takes every key of a spare
+                # TCP rule, so that revision 2 finds a match behind it
+                lanes = [spare_kind(rule) for rule in leaf_rules]
+                gated = lanes.index("tcp_spare") if "tcp_spare" in lanes else LANES
+                behind = max((lane for lane, kind in enumerate(lanes) if kind == "tcp"), default=-1)
+                if gated < behind:
+                    leaf_rules[behind] = replace(leaf_rules[behind], src=leaf_rules[gated].src, src_len=32,
+                                                 dst_len=0, sport_lo=0, sport_hi=0xFFFF, dport_lo=0,
+                                                 dport_hi=0xFFFF, zone_any=True, flags_mask=0)
+                rules += leaf_rules
+            subsets.append(Subset(rules, part, tree))
+    build = build_trees(subsets, LANES, rng)
+    tables = Tables(build, rng, Encoding(rng, lane_order="ascending"))
+
+    # Lane of every rule as written
+    placed = {}
+    for part in range(PARTS):
+        for lanes in tables.image.rules[part].values():
+            for lane, word in lanes.items():
+                number = Rule.decode(word).number
+                assert number not in placed, f"rule {number} written twice"
+                placed[number] = (part, lane)
+    assert placed == planned
+
+    def aimed(rule, flags):
+        key = stimulus.key_for(rule)
+        proto = PROTO_TCP if rule.proto_any and rng.random() < 0.7 else key.proto
+        return replace(key, proto=proto, flags=key.flags & ~(FLAG_ACK | FLAG_RST) | flags)
+
+    keys = []
+    for rule in build.rules:
+        kind = spare_kind(rule)
+        if kind == "tcp_spare":
+            keys += [aimed(rule, flags) for flags in FLAG_COMBINATIONS + (0, 0)]
+        elif kind == "other_spare":
+            keys += [aimed(rule, 0), aimed(rule, 0), aimed(rule, rng.choice(FLAG_COMBINATIONS))]
+        else:
+            keys += [aimed(rule, 0), aimed(rule, rng.choice(FLAG_COMBINATIONS))]
+    spare_tcp = [rule for rule in build.rules if spare_kind(rule) == "tcp_spare"]
+    for _ in range(300):
+        rule = rng.choice(spare_tcp if rng.random() < 0.5 else build.rules)
+        flags = 0 if rng.random() < 0.5 else rng.choice(FLAG_COMBINATIONS)
+        keys.append(aimed(rule, flags) if rng.random() < 0.7 else stimulus.key_near(rule))
+    keys += [stimulus.key_random() for _ in range(60)]
+    rng.shuffle(keys)
+
+    # Every lane must show the spare bit taking effect, each flag that lifts
+    # it, and the rules that it must leave alone. An entry is the kind, the
+    # ACK and RST bits, the revision, the partition and the lane of the rule
+    # that decides a result.
+    wanted = set()
+    for part in range(PARTS):
+        for lane in range(LANES):
+            wanted.add(("tcp_spare", 0, 1, part, lane))
+            wanted |= {("tcp_spare", flags, 2, part, lane) for flags in FLAG_COMBINATIONS[1:]}
+            wanted.add(("other_spare", 0, 2, part, lane))
+            wanted.add(("tcp", 0, 2, part, lane))
+    rules = {rule.number: rule for rule in build.rules}
+    results = [tables.check(key) for key in keys]
+    results_r2 = [tables.check(key, revision=2) for key in keys]
+    seen = set()
+    for key, first, second in zip(keys, results, results_r2):
+        for revision, result in ((1, first), (2, second)):
+            if result.hit:
+                seen.add((spare_kind(rules[result.rule]), key.flags & (FLAG_ACK | FLAG_RST), revision)
+                         + placed[result.rule])
+    missing = sorted(wanted - seen)
+    assert not missing, missing
+
+    changed = sum((a.hit, a.rule) != (b.hit, b.rule) for a, b in zip(results, results_r2))
+    assert 5 * changed >= len(keys), changed
+    assert any(a.hit and b.hit and a.rule != b.rule for a, b in zip(results, results_r2))
+    assert any(a.rounds != b.rounds for a, b in zip(results, results_r2))
+    return Case("spare", command("spare", seed), tables.writes, keys, unique_tags(rng, len(keys)), results,
+                expect_r2=results_r2)
+
 CASES = {"random": case_random, "workload_r1": case_workload_r1, "workload_r2": case_workload_r2,
-         "dr02": case_dr02, "dr03": case_dr03, "dr01": case_dr01, "dr04": case_dr04, "edges": case_edges}
+         "dr02": case_dr02, "dr03": case_dr03, "dr01": case_dr01, "dr04": case_dr04, "edges": case_edges,
+         "spare": case_spare}
 
 
 # -----------------------------------------------------------------------------
@@ -526,6 +679,10 @@ def summary(case):
         changed = sum((a.hit, a.rule, a.action) != (b.hit, b.rule, b.action)
                       for a, b in zip(case.expect, case.expect_after))
         line += f"  between {len(case.between)}  changed {changed}"
+    if case.expect_r2 is not None:
+        changed = sum((a.hit, a.rule, a.action) != (b.hit, b.rule, b.action)
+                      for a, b in zip(case.expect, case.expect_r2))
+        line += f"  revision 2 changed {changed}"
     return line
 
 

@@ -10,7 +10,7 @@ import pytest
 
 import gen_cases
 from pcl_model.constants import (BUCKETS, CHILD_LEAF, CHILD_NODE, CHILD_RESERVED, LEVELS, NODES, PARTS, TGT_DEFAULT,
-                                 TGT_ROOT)
+                                 TGT_ROOT, TGT_RULE)
 from pcl_model.lookup import linear_search, lookup, walk
 from pcl_model.rules import Key, Rule
 from pcl_model.stimulus import Stimulus
@@ -278,6 +278,120 @@ def test_field_edges():
     assert tcp.matches(Key(proto=6, flags=0x04), revision=2)
     assert tcp.matches(Key(proto=6, flags=0x10), revision=2)
     assert Rule(1, spare=True).matches(Key(proto=6), revision=2)
+
+
+# -----------------------------------------------------------------------------
+# Revision 2
+# -----------------------------------------------------------------------------
+SPARE_RULES = {
+    "tcp": Rule(1, proto=6, proto_any=False, spare=True),
+    "tcp_clear": Rule(2, proto=6, proto_any=False),
+    "any_6": Rule(3, proto=6, proto_any=True, spare=True),
+    "any_17": Rule(4, proto=17, proto_any=True, spare=True),
+    "udp": Rule(5, proto=17, proto_any=False, spare=True),
+}
+
+
+@pytest.mark.parametrize("name", sorted(SPARE_RULES))
+def test_spare_bit_every_flag_value(name):
+    """Only a TCP rule with the spare bit set needs ACK or RST, and only in revision 2."""
+    rule = SPARE_RULES[name]
+    for proto in (6, 17):
+        for flags in range(256):
+            key = Key(proto=proto, flags=flags)
+            base = rule.proto_any or proto == rule.proto
+            assert rule.matches(key) == rule.matches(key, revision=1) == base
+            needs_flag = name == "tcp" and not flags & 0x14
+            assert rule.matches(key, revision=2) == (base and not needs_flag), (proto, flags)
+
+
+def test_spare_bit_with_flag_masks():
+    ack_clear = Rule(1, proto=6, proto_any=False, flags_value=0x00, flags_mask=0x10, spare=True)
+    both_clear = Rule(2, proto=6, proto_any=False, flags_value=0x00, flags_mask=0x14, spare=True)
+    rst_set = Rule(3, proto=6, proto_any=False, flags_value=0x04, flags_mask=0x04, spare=True)
+    for flags in range(256):
+        key = Key(proto=6, flags=flags)
+        assert ack_clear.matches(key, revision=2) == (flags & 0x14 == 0x04)
+        assert ack_clear.matches(key, revision=1) == (flags & 0x10 == 0)
+        assert not both_clear.matches(key, revision=2)
+        assert both_clear.matches(key, revision=1) == (flags & 0x14 == 0)
+        assert rst_set.matches(key, revision=2) == rst_set.matches(key, revision=1) == bool(flags & 0x04)
+
+
+def test_spare_bit_is_rule_word_bit_383():
+    rng = random.Random(21)
+    stimulus = Stimulus(rng)
+    assert Rule.decode(1 << 383) == Rule(0, sport_hi=0, dport_hi=0, proto_any=False, zone_any=False, spare=True)
+    for number in range(1, 100):
+        rule = replace(stimulus.rule(number), spare=False)
+        word = rule.encode()
+        assert word >> 383 == 0
+        assert Rule.decode(word | 1 << 383) == replace(rule, spare=True)
+
+
+def spare_build(seed, count=120):
+    """Random rule set, mostly TCP, with the spare bit set on about half of the rules."""
+    rng, stimulus, rules, _ = random_build(seed, 8, count)
+    tcp = {"proto": 6, "proto_any": False}
+    rules = [replace(rule, spare=rng.random() < 0.5, **(tcp if rng.random() < 0.6 else {})) for rule in rules]
+    build = build_rule_set(rules, 8, rng, [8] * 8)
+    actions = {rule.number: rng.getrandbits(39) for rule in rules}
+    writes = table_writes(build, actions, 55, Encoding(rng, lane_order="shuffle"))
+    return rng, stimulus, rules, actions, writes
+
+
+def spare_keys(rng, stimulus, rules, count):
+    return [replace(key, flags=key.flags & ~0x14 | rng.choice((0, 0x04, 0x10, 0x14)))
+            for key in keys_for(rng, stimulus, rules, count)]
+
+
+@pytest.mark.parametrize("seed", [31, 32, 33])
+def test_revision_2_walk_equals_linear_search(seed):
+    rng, stimulus, rules, actions, writes = spare_build(seed)
+    image = TableImage().apply_all(writes)
+    changed = 0
+    for key in spare_keys(rng, stimulus, rules, 400):
+        second = lookup(image, key, revision=2)
+        assert (second.hit, second.rule, second.action) == linear_search(rules, actions, 55, key, revision=2)
+        first = lookup(image, key, revision=1)
+        changed += (first.hit, first.rule) != (second.hit, second.rule)
+        if key.flags & 0x14 or key.proto != 6:
+            assert (first.hit, first.rule, first.rounds) == (second.hit, second.rule, second.rounds)
+    assert changed >= 10
+
+
+def test_revision_1_ignores_spare_bit():
+    """Setting or clearing every spare bit leaves every revision 1 result as it was."""
+    rng, stimulus, rules, actions, writes = spare_build(34)
+    image = TableImage().apply_all(writes)
+    variants = []
+    for spare in (0, 1):
+        variants.append(TableImage().apply_all(
+            [replace(write, data=write.data & ~(1 << 383) | spare << 383) if write.target == TGT_RULE else write
+             for write in writes]))
+    taken = 0
+    for key in spare_keys(rng, stimulus, rules, 300):
+        first = lookup(image, key, revision=1)
+        outcome = (first.hit, first.rule, first.action, first.rounds)
+        for result in [lookup(image, key)] + [lookup(variant, key) for variant in variants]:
+            assert (result.hit, result.rule, result.action, result.rounds) == outcome
+        second = lookup(variants[1], key, revision=2)
+        taken += (second.hit, second.rule) != (first.hit, first.rule)
+    assert taken >= 10
+
+
+def test_revision_2_adds_round_two():
+    """A spare TCP rule that stops matching can leave round one without a best below the other tag."""
+    build = build_trees([Subset([Rule(5, proto=6, proto_any=False, spare=True)], 0, 0),
+                         Subset([Rule(10)], 0, 1)], 8)
+    image = TableImage().apply_all(table_writes(build, {5: 50, 10: 100}, 7))
+    expected = {(0x00, 1): (True, 5, 50, 1), (0x00, 2): (True, 10, 100, 2),
+                (0x10, 2): (True, 5, 50, 1), (0x04, 2): (True, 5, 50, 1), (0x14, 2): (True, 5, 50, 1)}
+    for (flags, revision), outcome in expected.items():
+        result = lookup(image, Key(proto=6, flags=flags), revision=revision)
+        assert (result.hit, result.rule, result.action, result.rounds) == outcome
+    result = lookup(image, Key(proto=17), revision=2)
+    assert (result.hit, result.rule, result.rounds) == (True, 10, 2)
 
 
 # -----------------------------------------------------------------------------

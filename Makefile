@@ -220,6 +220,12 @@ clean_pcl_search:
 include checks/checks.mk
 
 # =============================================================================
+# Revision 2
+# =============================================================================
+include eco/r2.mk
+include eco/r2_bench.mk
+
+# =============================================================================
 # Pictures for the documents
 # =============================================================================
 # doc/pictures holds reduced copies of the flow's pictures; this target

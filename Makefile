@@ -224,6 +224,7 @@ include checks/checks.mk
 # =============================================================================
 include eco/r2.mk
 include eco/r2_bench.mk
+include eco/r2_top.mk
 
 # =============================================================================
 # Pictures for the documents

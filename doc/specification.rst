@@ -808,6 +808,44 @@ for it. The RTL change is a patch applied to a copy of the frozen RTL, and the
 ECO netlist must be proven equivalent to the patched RTL. Both revisions are
 signed off at partition and top level.
 
+12.1 RTL change
+---------------
+
+The patch widens each lane's field-word register to the whole of bank 2, so
+bit 127 is registered with the other fields, and the field compare gains the
+term below. A key with ACK or RST set matches such a rule as in revision 1.
+
+    tcp_rule    = ~protocol_any & (protocol == 6)
+    spare_match = ~(spare & tcp_rule) | flags[4] | flags[2]
+
+``fields_match`` is the AND of the revision-1 terms and ``spare_match``.
+
+12.2 ECO on the routed partition
+--------------------------------
+
+The ECO adds the cells below to each lane and moves no existing cell. The
+flops of the field word hold their complement on QN, so the term is built
+from QN.
+
+=============  ============  ==================================================
+Cell           Type          Function
+=============  ============  ==================================================
+spare flop     SDFHx1        bank 2 ``rd_out[127]``, beside the bit-126 flop, on
+                             its clock leaf and scan enable
+spare_bits     NOR3x1        spare and protocol bits 2 and 1
+protocol_clear AND5x1        protocol-any and protocol bits 7 to 4 clear
+tcp_spare      AND4x1        the two above with protocol bits 3 and 0 clear
+spare_match    NAND3x1       not (tcp_spare with ACK and RST clear)
+match          AND2x2        the lane's field match and spare_match, into the
+                             ``fields_ok`` register
+=============  ============  ==================================================
+
+Each spare flop joins a different scan chain, between the two chain flops
+where it adds the least wire, and one flop of chain 8 moves to chain 0 by
+rewiring, so the 16 chains hold 819 or 820 flops. The touched nets are routed
+again on the routed database, and the result is proved equal to the patched
+RTL register by register.
+
 13 Derived sizes and margins
 ============================
 

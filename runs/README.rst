@@ -37,6 +37,9 @@ T5     c719b53  anshan_pcl  GDS              -0.9     -0.9       +1.2    0      
 T6     f2b2eac  anshan_pcl  GDS              +0.7     0          +0.5    0         0      see record
 T7     0bf22c0  anshan_pcl  GDS              +1.4     0          +3.0    0         0      see record
 T8     bcee522  anshan_pcl  GDS              +1.5     0          +5.1    0         0      see record
+T9     a2fc209  anshan_pcl  GDS              +4.0     0          +3.4    0         0      see record
+T10    e4591c7  anshan_pcl  GDS              +2.2     0          +3.1    0         0      see record
+E1     28d9f2a  pcl_search  ECO (rev. 2)     +3.4     0          +5.1    0         0      +48 cells
 =====  =======  ==========  ===============  =======  =========  ======  ========  =====  ============
 
 From P4 on, WNS is read with SS alone in the final stage, as sign-off reads
@@ -62,6 +65,10 @@ Records:
 * ``t6_top_grid_and_balance.rst``: T6 to T8, the top's grid against the
   sign-off analysis's partition load, port buffers, the last hold ends and
   the tree balance after routing; whole sign-off run S5.
+* ``t9_port_clock_and_outputs.rst``: T9 and T10, the east region's early
+  clock leaves and the delay cells on the result outputs; whole sign-off
+  runs S6 (partition, again) and S7 (top).
+* ``e1_spare_bit_eco.rst``: revision 2 as an ECO on the routed partition.
 
 The function checks of the sign-off command were run as shown below.
 
@@ -93,4 +100,8 @@ S4     f0d4493  anshan_pcl  T5      FAIL (run not ended when recorded): structur
 S5     19df5c8  anshan_pcl  T7      FAIL: slack (hold -1.3 ps at FF), clocks (port
                                     registers 38 ps from the mean); open: ir (2.66%,
                                     tool); 26 passed, DRC and LVS among them
+S6     a2fc209  pcl_search  P10     SIGNOFF PASS: 27 passed; the figures of S3, from
+                                    an empty build folder
+S7     d14d113  anshan_pcl  T10     SIGNOFF OPEN: 28 passed; open: ir (2.66%, tool);
+                                    setup +7.2 ps, hold +0.013 ps, port skew 18.0 ps
 =====  =======  ==========  ======  ====================================================

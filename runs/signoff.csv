@@ -4,19 +4,19 @@ anshan_pcl,bench_r1_lookups_per_kcycle,1000
 anshan_pcl,bench_r2_lookups_per_kcycle,500
 anshan_pcl,bench_traffic_end_ns,11447
 anshan_pcl,bench_traffic_start_ns,10119
-anshan_pcl,cell_area_um2,7810.4
+anshan_pcl,cell_area_um2,7777.91
 anshan_pcl,core_area_um2,378230
 anshan_pcl,die_area_um2,378230
 anshan_pcl,excepted_endpoints,1990
 anshan_pcl,exceptions,14
-anshan_pcl,hold_slack_ns,-0.001306
+anshan_pcl,hold_slack_ns,1.3e-05
 anshan_pcl,max_delays_ns,4.94
 anshan_pcl,period_ns,0.69
-anshan_pcl,power_mw,999.679
-anshan_pcl,setup_slack_ns,0.005931
+anshan_pcl,power_mw,999.934
+anshan_pcl,setup_slack_ns,0.007171
 anshan_pcl,synth_cells,27505
 anshan_pcl,timed_endpoints,65344
-anshan_pcl,wire_length_um,446993
+anshan_pcl,wire_length_um,444761
 pcl_search,bench_r1_latency_cycles,34
 pcl_search,bench_r1_lookups_per_kcycle,1000
 pcl_search,bench_r2_lookups_per_kcycle,500

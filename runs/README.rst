@@ -104,4 +104,6 @@ S6     a2fc209  pcl_search  P10     SIGNOFF PASS: 27 passed; the figures of S3, 
                                     an empty build folder
 S7     d14d113  anshan_pcl  T10     SIGNOFF OPEN: 28 passed; open: ir (2.66%, tool);
                                     setup +7.2 ps, hold +0.013 ps, port skew 18.0 ps
+S8     967408d  pcl_search  E1      SIGNOFF PASS (revision 2): 29 passed; setup +7.3 ps,
+                                    hold +1.3 ps, frozen with 48 cells added, none moved
 =====  =======  ==========  ======  ====================================================

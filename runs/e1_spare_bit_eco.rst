@@ -80,3 +80,32 @@ slack 36 of 36, with sign-off setup +7.3 ps and hold +1.3 ps. A copy of the
 configuration without ``except`` failed ``frozen`` on exactly the eight new
 flops. The function checks (lock, design, bench with the run
 ``+test=spare``, coverage) passed on the patched RTL and bench.
+
+4 Sign-off run S8
+=================
+
+Run S8 (``signoff run signoff/pcl_search_r2.toml --record -j 11``, at
+967408d) judged revision 2 of the partition whole in 33 minutes::
+
+    SIGNOFF PASS pcl_search-r2: 29 passed; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+==============================  ==============  ==============
+Figure (sign-off)               S6 (rev. 1)     S8 (rev. 2)
+==============================  ==============  ==============
+Setup, worst mode and corner    +5.9 ps         +7.3 ps
+Hold, worst mode and corner     +1.3 ps         +1.3 ps
+Port registers from the mean    20.2 ps         20.2 ps
+Power on the workload           238.6 mW        238.6 mW
+IR drop                         0.69%           0.69%
+Utilization                     61.7%           61.8%
+Cells added, moved              n/a             48, 0
+Nets routed again               n/a             176
+Mutants caught                  93% and 95%     93% and 95%
+==============================  ==============  ==============
+
+The frozen check passed all six items: ports, pins, outline, placement and
+the clock tree (with the eight new sinks under ``except``) are those of
+revision 1, and both goals on the cell counts hold. The bench ran all twelve
+runs on the patched RTL, ``+test=spare`` among them, and the gate-level
+simulation passed on the ECO netlist.

@@ -34,3 +34,21 @@ pcl_search,setup_slack_ns,0.00588
 pcl_search,synth_cells,33673
 pcl_search,timed_endpoints,62478
 pcl_search,wire_length_um,727798
+pcl_search-r2,bench_r1_latency_cycles,34
+pcl_search-r2,bench_r1_lookups_per_kcycle,1000
+pcl_search-r2,bench_r2_lookups_per_kcycle,500
+pcl_search-r2,bench_traffic_end_ns,11447
+pcl_search-r2,bench_traffic_start_ns,10119
+pcl_search-r2,cell_area_um2,7791.09
+pcl_search-r2,core_area_um2,72522.8
+pcl_search-r2,die_area_um2,73106.6
+pcl_search-r2,eco_cells,48
+pcl_search-r2,excepted_endpoints,7200
+pcl_search-r2,exceptions,5
+pcl_search-r2,hold_slack_ns,0.001273
+pcl_search-r2,period_ns,0.69
+pcl_search-r2,power_mw,238.635
+pcl_search-r2,setup_slack_ns,0.007313
+pcl_search-r2,synth_cells,33752
+pcl_search-r2,timed_endpoints,62510
+pcl_search-r2,wire_length_um,728541

@@ -28,9 +28,10 @@ drop, which stands in `signoff/pending` as a limit of the sign-off tool's
 load model, with an own check in its place (see Open). So the top is not
 signed off. Flat timing across both levels, an own check, misses by 2.4 ps
 on one result output. Revision 2, the spare-bit ECO on the routed
-partition, is built and proved equal to its RTL, and has passed the
-sign-off command's function, logic and timing checks, but no whole sign-off
-run yet at either level.
+partition, is built and proved equal to its RTL; the partition of revision
+2 is signed off (S8, SIGNOFF PASS at 967408d). The top of revision 2 has passed the sign-off
+command's function, frozen, equivalence, RTL, structure, slack and
+electrical checks; no whole run of it is recorded yet.
 
 ### Targets against measured results
 
@@ -54,14 +55,14 @@ run yet at either level.
 | Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P10, T10 |
 | Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S6 on P10 |
 | Static IR drop 2.25% top, with bump feed points | sign-off 2.45% VDD, 2.66% VSS (open, tool's load model); own check with the partitions' current spread 1.29% VDD, 1.50% VSS | S7 on T10, d14d113; own check on T10 |
-| Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, d14d113 |
-| No control output unknown after reset | passes at both levels and on the RTL | CI run, d14d113 |
-| Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, d14d113 |
+| Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, 967408d |
+| No control output unknown after reset | passes at both levels and on the RTL | CI run, 967408d |
+| Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, 967408d |
 | Netlist equal to the RTL | partition proved register by register; top proved with registers free | P10; T10 |
 | Revision 2: about 50 gates and up to 8 flops, up to 300 cells added or moved | 40 gates and 8 flops added, none moved | E1, 28d9f2a |
 | Revision 2: ECO equal to the patched RTL | proved register by register; sign-off equiv, rtl and frozen pass | E1, 28d9f2a |
 | Lane match setup slack >= 60 ps in revision 1 (plan) | 49.9 ps at the worst lane (missed); 20.9 ps after the ECO | E1 |
-| Sign-off (`signoff run`) | partition SIGNOFF PASS (S6); top SIGNOFF OPEN (S7, IR pending); revision 2 not run whole | S6, S7 |
+| Sign-off (`signoff run`) | partition SIGNOFF PASS (S6); top SIGNOFF OPEN (S7, IR pending); revision 2: partition SIGNOFF PASS (S8), top not run whole | S6, S7, S8 |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
@@ -112,7 +113,8 @@ pitch with 9.97 um channels, between the west and east regions.
   among them setup and hold at every mode and corner, the port registers'
   clock skew, electrical limits, DRC, LVS, power (1.0 W), equivalence, RTL
   match, gate simulation and levels.
-- Revision 2 of the partition (`eco/`, `flow/pcl_search_r2/`, run E1): the
+- Revision 2 of the partition (`eco/`, `flow/pcl_search_r2/`, run E1),
+  signed off in S8 (SIGNOFF PASS, frozen check included): the
   RTL patch, the ECO on the routed database (8 flops and 40 gates, no cell
   moved, no router marker), the proof of the ECO netlist against the patched
   RTL, the bench patch with the run `+test=spare`, which fails on revision
@@ -147,10 +149,10 @@ pitch with 9.97 um channels, between the west and east regions.
 - Top hold at FF is met in sign-off with 13 fs to spare (key_data[40] to
   u_key_input.entry_key[0][40]); the flow's 5 ps hold margin at the top's
   inputs is what sign-off's own extraction takes.
-- Revision 2: no whole sign-off run of the top yet (its levels check needs
-  the partition's whole run of revision 2 first). The top of revision 2
-  takes the routed top of revision 1 whole, so its [frozen] table can only
-  compare netlists: the check refuses a start DEF equal to the final one.
+- Revision 2 at the top: no whole sign-off run is recorded yet. The top of revision 2 takes the routed
+  top of revision 1 whole, so its [frozen] table can only compare netlists:
+  the check refuses a start DEF equal to the final one, and cannot read
+  revision 1's database (a newer schema than its reader).
 - Hand-off of revision 2: `make handoff` collects revision 1's views only;
   revision 2's are built in `build/pcl_search_r2` and `build/anshan_pcl_r2`.
 - Revision 1's lane match path keeps 49.9 to 94.2 ps of setup at SS, under
@@ -186,10 +188,14 @@ sign-off on each placed level and the sign-off command's placement, macro,
 grid and routing checks on each final layout, the flow reports (negative
 slack or router markers not in `signoff/pending` fail), the proof of each
 level's last netlist against its RTL, and the project's own checks with their
-fault cases. From a clean clone with an empty HOME it passed in 98 minutes at
-commit bcee522 (the commits after it change only documents and pending rows),
-on this project's 15-core machine while a whole sign-off run shared it, with
-the mutant checks on 4 cores (`MUTANT_CORES=4`; CI uses 12).
+fault cases. For revision 2 it builds the ECO and the top around it, runs the
+function checks of both levels on the patched RTL and bench, the revision-2
+bench run on both revisions' RTL, and the ECO's route, scan and equivalence
+checks with the equivalence fault case. From a clean clone with an empty
+HOME it passed in about 111 minutes at commit 967408d (the commits after it
+change only documents, records and pending rows), on this project's 15-core
+machine while whole sign-off runs shared it, with the mutant checks on 4
+cores (`MUTANT_CORES=4`; CI uses 12).
 
 ### Tools needed
 

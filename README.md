@@ -23,13 +23,13 @@ Both levels are built from RTL to GDS by make. The search partition is
 signed off: its whole sign-off run S6 on layout P10, rebuilt at commit
 a2fc209 from an empty build folder with the figures of S3, gives SIGNOFF
 PASS. The top's whole sign-off run S7 on layout T10 (commit d14d113) gives
-SIGNOFF OPEN: every check passes but IR
-drop, which stands in `signoff/pending` as a limit of the sign-off tool's
-load model, with an own check in its place (see Open). So the top is not
-signed off. Flat timing across both levels, an own check, misses by 2.4 ps
-on one result output. Revision 2, the spare-bit ECO on the routed
-partition, is built and proved equal to its RTL; the partition of revision
-2 is signed off (S8, SIGNOFF PASS at 967408d). The top of revision 2 has passed the sign-off
+SIGNOFF OPEN: every check passes but IR drop, which stands in
+`signoff/pending` as a limit of the sign-off tool's load model, with an own
+check in its place (see Open). So the top is not signed off. Flat timing
+across both levels, an own check, misses by 2.4 ps on one result output.
+Revision 2, the spare-bit ECO on the routed partition, is built and proved
+equal to its RTL, and the partition of revision 2 is signed off (S8,
+SIGNOFF PASS at 967408d). The top of revision 2 has passed the sign-off
 command's function, frozen, equivalence, RTL, structure, slack and
 electrical checks; no whole run of it is recorded yet.
 
@@ -58,7 +58,7 @@ electrical checks; no whole run of it is recorded yet.
 | Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, 967408d |
 | No control output unknown after reset | passes at both levels and on the RTL | CI run, 967408d |
 | Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, 967408d |
-| Netlist equal to the RTL | partition proved register by register; top proved with registers free | P10; T10 |
+| Netlist equal to the RTL | partition proved register by register; top proved with registers free | CI run, 967408d |
 | Revision 2: about 50 gates and up to 8 flops, up to 300 cells added or moved | 40 gates and 8 flops added, none moved | E1, 28d9f2a |
 | Revision 2: ECO equal to the patched RTL | proved register by register; sign-off equiv, rtl and frozen pass | E1, 28d9f2a |
 | Lane match setup slack >= 60 ps in revision 1 (plan) | 49.9 ps at the worst lane (missed); 20.9 ps after the ECO | E1 |
@@ -66,7 +66,8 @@ electrical checks; no whole run of it is recorded yet.
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
-layout runs of the partition and the top, S are whole sign-off runs.
+layout runs of the partition and the top, E the ECO of revision 2, and S
+whole sign-off runs.
 
 ### Size
 

@@ -131,6 +131,12 @@ SDC              constraints for func and shift              constraints for fun
                                                              shift
 ===============  ==========================================  ===========================
 
+The views of revision 2 are built by ``make pcl_search_r2`` and ``make
+anshan_pcl_r2_final``. The partition's LEF is the same as in revision 1, since
+the change moves no pin and no existing cell, and its timing views are written
+anew from the ECO database. The top of revision 2 has revision 1's placement,
+routing, netlist and SPEF, and its GDS holds the revision-2 partition.
+
 The SRAM views are typical only and carry a 10% derate, so timing figures that
 depend on them are estimates. The sign-off status of each level is stated in
 the README.

@@ -106,4 +106,6 @@ S7     d14d113  anshan_pcl  T10     SIGNOFF OPEN: 28 passed; open: ir (2.66%, to
                                     setup +7.2 ps, hold +0.013 ps, port skew 18.0 ps
 S8     967408d  pcl_search  E1      SIGNOFF PASS (revision 2): 29 passed; setup +7.3 ps,
                                     hold +1.3 ps, frozen with 48 cells added, none moved
+S9     9541238  anshan_pcl  T10+E1  SIGNOFF OPEN (revision 2): 29 passed; open: ir
+                                    (2.66%, tool); setup +7.2 ps, hold +0.013 ps
 =====  =======  ==========  ======  ====================================================

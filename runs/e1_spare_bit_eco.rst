@@ -109,3 +109,19 @@ the clock tree (with the eight new sinks under ``except``) are those of
 revision 1, and both goals on the cell counts hold. The bench ran all twelve
 runs on the patched RTL, ``+test=spare`` among them, and the gate-level
 simulation passed on the ECO netlist.
+
+5 Sign-off run S9 (top of revision 2)
+=====================================
+
+The top of revision 2 is the routed top of revision 1 (T10) with its GDS
+streamed around the revision-2 partition. Run S9 (``signoff run
+signoff/anshan_pcl_r2.toml --record -j 11``, at 9541238) took 87 minutes::
+
+    SIGNOFF OPEN anshan_pcl-r2 (not signed off): 29 passed; open: ir;
+    not applicable: antenna, rebuilt, faults, record
+
+Levels passed on S8, frozen passed on the netlist items (ports, netlist and
+clock tree against revision 1's routed netlist), and the bench ran all
+twelve runs with ``+test=spare``. Setup (+7.2 ps), hold (+0.013 ps), the port
+registers' skew (18.0 ps), power (1.0 W) and IR drop (2.45% VDD, 2.66% VSS)
+are those of S7. IR drop is open under the same tool row as revision 1.

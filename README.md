@@ -29,9 +29,8 @@ check in its place (see Open). So the top is not signed off. Flat timing
 across both levels, an own check, misses by 2.4 ps on one result output.
 Revision 2, the spare-bit ECO on the routed partition, is built and proved
 equal to its RTL, and the partition of revision 2 is signed off (S8,
-SIGNOFF PASS at 967408d). The top of revision 2 has passed the sign-off
-command's function, frozen, equivalence, RTL, structure, slack and
-electrical checks; no whole run of it is recorded yet.
+SIGNOFF PASS at 967408d). The top of revision 2 gives SIGNOFF OPEN in its
+whole run S9 (at 9541238), on IR drop alone, as revision 1's top does.
 
 ### Targets against measured results
 
@@ -62,7 +61,7 @@ electrical checks; no whole run of it is recorded yet.
 | Revision 2: about 50 gates and up to 8 flops, up to 300 cells added or moved | 40 gates and 8 flops added, none moved | E1, 28d9f2a |
 | Revision 2: ECO equal to the patched RTL | proved register by register; sign-off equiv, rtl and frozen pass | E1, 28d9f2a |
 | Lane match setup slack >= 60 ps in revision 1 (plan) | 49.9 ps at the worst lane (missed); 20.9 ps after the ECO | E1 |
-| Sign-off (`signoff run`) | partition SIGNOFF PASS (S6); top SIGNOFF OPEN (S7, IR pending); revision 2: partition SIGNOFF PASS (S8), top not run whole | S6, S7, S8 |
+| Sign-off (`signoff run`) | partition SIGNOFF PASS (S6); top SIGNOFF OPEN (S7, IR pending); revision 2: partition SIGNOFF PASS (S8), top SIGNOFF OPEN (S9, IR pending) | S6, S7, S8, S9 |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
@@ -134,8 +133,8 @@ pitch with 9.97 um channels, between the west and east regions.
 
 ## Open
 
-- Top static IR drop: sign-off reads 2.45% (VDD) and 2.66% (VSS) against
-  2.25% (S5 and S7 alike). Its analysis takes each partition's 0.24 W in at
+- Top static IR drop, both revisions: sign-off reads 2.45% (VDD) and 2.66%
+  (VSS) against 2.25% (S5, S7 and S9 alike). Its analysis takes each partition's 0.24 W in at
   one point on each of the partition's 47 M6 supply pins, on the
   partition's centre line, and the widest legal M8 and M9 cannot carry that
   sideways to the bump columns within the limit
@@ -150,8 +149,9 @@ pitch with 9.97 um channels, between the west and east regions.
 - Top hold at FF is met in sign-off with 13 fs to spare (key_data[40] to
   u_key_input.entry_key[0][40]); the flow's 5 ps hold margin at the top's
   inputs is what sign-off's own extraction takes.
-- Revision 2 at the top: no whole sign-off run is recorded yet. The top of revision 2 takes the routed
-  top of revision 1 whole, so its [frozen] table can only compare netlists:
+- Revision 2 at the top: SIGNOFF OPEN on IR drop, as above (S9). The top
+  of revision 2 takes the routed top of revision 1 whole, so its [frozen]
+  table can only compare netlists:
   the check refuses a start DEF equal to the final one, and cannot read
   revision 1's database (a newer schema than its reader).
 - Hand-off of revision 2: `make handoff` collects revision 1's views only;

@@ -72,9 +72,12 @@ whole sign-off runs.
 
 At LANES = 8, the largest accepted setting, synthesis gives 33,694 cells per
 partition (43,274 after placement, the tree and repair) and 25,913 at the top
-(29,926 placed). The plan's estimates were 66,000 and 30,000. The partition
-stays about a third under its estimate at the largest setting; nothing was
-added to reach it.
+(29,926 placed), about 203,000 placed cells in all against the first estimate
+of 290,000 (66,000 a partition and 30,000 at the top). Nothing was added or
+cut to reach a size. The specification's limits take twice the first
+synthesis as the planned cells (68,000 and 52,000), and hold the outlines
+frozen at RTL freeze as goals: at most 73,150 um² for the partition
+(286.524 x 255.15 um) and 378,300 um² for the top (1,376.08 x 274.86 um).
 
 ## RTL freeze
 

@@ -8,11 +8,13 @@ IR_KIT      := $(FLOW_HOME)/platforms/asap7
 IR_LIMITS   := signoff/$(TOP).limits.toml
 IR_PENDING  ?= signoff/pending
 
-# The check reads the top's final database, the partition's LEF and the
-# committed bump list as they stand; a missing one makes it fail.
+# The check reads the top's final database, the partition's LEF, the
+# committed bump list and power summary as they stand; a missing one makes
+# it fail.
 IR_TOP_DB   ?= $(TOP_BUILD)/16_final.odb
 IR_PART_LEF ?= $(TOP_PART_LEF)
 IR_BUMPS    ?= $(TOP_BUMPS)
+IR_POWER    ?= checks/ir_power.txt
 
 # About one tile per 11 um of partition width. A single tile is solved as
 # well and reported as the lumped figure.
@@ -22,7 +24,7 @@ IR_TILES    ?= 26
 IR_THREADS  ?= 1
 IR_TIME_S   ?= 840
 
-.PHONY: check-ir-spread check-ir-faults
+.PHONY: check-ir-spread check-ir-faults ir-power-summary
 
 check-ir-spread check-ir-faults: THREADS := $(IR_THREADS)
 
@@ -30,10 +32,10 @@ check-ir-spread check-ir-faults: THREADS := $(IR_THREADS)
 # Usage: $(call ir_solve,FOLDER,BUMPS)
 define ir_solve
 	@mkdir -p $(1)
-	@rm -f $(1)/*.done $(1)/*.errors $(1)/*.voltage.csv $(1)/cell_power_*.json
+	@rm -f $(1)/*.done $(1)/*.errors $(1)/*.voltage.csv
 	python3 checks/ir_spread.py prepare --part-lef $(IR_PART_LEF) --tech-lef $(KIT_TECH_LEF) \
 	    --rc-tcl $(IR_KIT)/setRC.tcl --rules $(IR_KIT)/rcx_patterns.rules --settings $(TOP_FLOW)/settings.tcl \
-	    --bumps $(2) --power-csv runs/signoff.csv --limits $(IR_LIMITS) --tiles $(IR_TILES) 1 --out $(1)
+	    --bumps $(2) --power $(IR_POWER) --limits $(IR_LIMITS) --tiles $(IR_TILES) 1 --out $(1)
 	@echo "layout: IR drop of VDD and VSS in $(1)"
 	@for net in VDD VSS; do \
 	     { $(TOP_ENV) CORNERS=tt IR_DATABASE=$(IR_TOP_DB) IR_NET=$$net IR_INPUTS=$(1)/inputs.tcl IR_OUT=$(1) \
@@ -42,7 +44,7 @@ define ir_solve
 	 done; wait
 endef
 
-IR_JUDGE = python3 checks/ir_spread.py judge --limits $(IR_LIMITS) --spread $(IR_TILES) --lumped 1
+IR_JUDGE = python3 checks/ir_spread.py judge --limits $(IR_LIMITS) --power $(IR_POWER) --spread $(IR_TILES) --lumped 1
 
 check-ir-spread:
 	$(call ir_solve,$(IR_BUILD)/spread,$(IR_BUMPS))
@@ -57,3 +59,17 @@ check-ir-faults:
 	! $(IR_JUDGE) --dir $(IR_FAULTS) --pending /dev/null > $(IR_FAULTS)/judge.log
 	grep -qE "^FAIL    $(TOP)_ir_spread +VDD [0-9.]+%" $(IR_FAULTS)/judge.log
 	@echo "ir: the check failed when fed from the west edge alone"
+
+# -----------------------------------------------------------------------------
+# Power summary
+# -----------------------------------------------------------------------------
+# Rewrites the committed summary from a whole sign-off run of both levels.
+# IR_POWER_RUN names that run for the file's header, e.g. "S7 (layout T10)".
+IR_SIGNOFF_TOP  ?= $(SIGNOFF_OUT)/$(TOP)
+IR_SIGNOFF_PART ?= $(SIGNOFF_OUT)/$(PART)
+IR_POWER_RUN    ?=
+
+ir-power-summary:
+	python3 checks/ir_spread.py summarize --top-run $(IR_SIGNOFF_TOP) --part-run $(IR_SIGNOFF_PART) \
+	    --part-lef $(IR_PART_LEF) --cell-lef $(KIT_CELL_LEF) --limits $(IR_LIMITS) --run "$(IR_POWER_RUN)" \
+	    --out $(IR_POWER)

@@ -21,39 +21,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Standard-cell power
-# -----------------------------------------------------------------------------
-# The top's own cells are powered by the timing engine at the typical corner
-# with every net toggling 0.1 times per core_clk cycle. The testbench
-# workload's activity is not read here, so this figure is an estimate.
-apply_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-set_power_activity -global -activity 0.1 -duty 0.5
-
-set placed   0
-set unplaced 0
-foreach inst [$block getInsts] {
-    set type [[$inst getMaster] getType]
-    if {$type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-        continue
-    }
-    if {[$inst isPlaced]} {
-        incr placed
-    } else {
-        incr unplaced
-    }
-}
-if {$placed > 0 && $unplaced > 0} {
-    error "$unplaced of [expr {$placed + $unplaced}] cells are unplaced"
-}
-if {$placed > 0} {
-    estimate_parasitics -placement
-    set cell_note "TT, activity 0.1, $placed cells"
-} else {
-    set cell_note "none placed"
-}
-
-# -----------------------------------------------------------------------------
 # Layer resistances and supply
 # -----------------------------------------------------------------------------
 # Ohms per square and per cut from the kit's RC settings and extraction
@@ -85,7 +52,15 @@ foreach inst [$block getInsts] {
         error "$name is placed [$inst getOrient]; only R0 is handled"
     }
     lassign [$inst getOrigin] origin_x origin_y
-    lappend partition_sites [list $name $origin_x $origin_y]
+    if {![dict exists $ir_partitions $name]} {
+        error "$name has no row in the power summary"
+    }
+    lassign [dict get $ir_partitions $name] summary_x summary_y partition_mw
+    if {round($summary_x * $dbu) != $origin_x || round($summary_y * $dbu) != $origin_y} {
+        error "$name is placed at [expr {$origin_x / double($dbu)}] [expr {$origin_y / double($dbu)}],\
+               the power summary has it at $summary_x $summary_y"
+    }
+    lappend partition_sites [list $name $origin_x $origin_y $partition_mw]
 
     foreach pin_net {VDD VSS} {
         set net [$block findNet $pin_net]
@@ -116,10 +91,105 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Power is read after the partitions are gone, so that it holds the top's
-# cells and the banks' own views alone.
-if {$placed > 0} {
-    report_power -format json > $out/cell_power_$net_name.json
+# -----------------------------------------------------------------------------
+# Standard-cell power
+# -----------------------------------------------------------------------------
+# The summary gives the workload power of the sign-off power run for the
+# strongest cells by name, and for the others in squares. Each square's power
+# is shared over the unnamed cells whose centre lies in it, by cell area.
+# Fillers and taps draw nothing.
+set square [expr {round($ir_cell_square_um * $dbu)}]
+set members {}
+set found {}
+set cells 0
+set cells_mw 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+        if {[string match CORE* $type]} {
+            set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+        }
+        continue
+    }
+    if {![$inst isPlaced]} {
+        incr unplaced
+        continue
+    }
+    incr cells
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[dict exists $ir_named_cells $plain]} {
+        set cell_mw [lindex [dict get $ir_named_cells $plain] 4]
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_mw / 1000.0}]
+        set cells_mw [expr {$cells_mw + $cell_mw}]
+        dict set found $plain 1
+        continue
+    }
+    set box [$inst getBBox]
+    set key [list [expr {([$box xMin] + [$box xMax]) / (2 * $square)}] \
+                  [expr {([$box yMin] + [$box yMax]) / (2 * $square)}]]
+    dict lappend members $key [list [$inst getName] [expr {double([$box getDX]) * [$box getDY]}]]
+}
+if {$unplaced > 0} {
+    error "$unplaced of [expr {$cells + $unplaced}] cells are unplaced"
+}
+
+# A named cell missing from this layout adds its power to its square, and a
+# square without cells gives its power to the nearest square with cells. The
+# judge fails if that is more than a small share.
+set entries {}
+foreach entry $ir_cell_squares {
+    lappend entries [list {*}$entry 0]
+}
+set moved_mw 0.0
+dict for {name entry} $ir_named_cells {
+    if {![dict exists $found $name]} {
+        lassign $entry x1 y1 x2 y2 mw
+        lappend entries [list [expr {(round($x1 * $dbu) + round($x2 * $dbu)) / (2 * $square)}] \
+                              [expr {(round($y1 * $dbu) + round($y2 * $dbu)) / (2 * $square)}] $mw 1]
+        set moved_mw [expr {$moved_mw + $mw}]
+    }
+}
+
+set square_mw {}
+foreach entry $entries {
+    lassign $entry column row mw already_moved
+    set key [list $column $row]
+    if {![dict exists $members $key]} {
+        set best ""
+        foreach candidate [dict keys $members] {
+            lassign $candidate other_column other_row
+            set distance [expr {($other_column - $column) ** 2 + ($other_row - $row) ** 2}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "no placed cells to take the summary's cell power"
+        }
+        set key $best
+        if {!$already_moved} {
+            set moved_mw [expr {$moved_mw + $mw}]
+        }
+    }
+    if {[dict exists $square_mw $key]} {
+        set mw [expr {$mw + [dict get $square_mw $key]}]
+    }
+    dict set square_mw $key $mw
+}
+
+dict for {key mw} $square_mw {
+    set area 0.0
+    foreach member [dict get $members $key] {
+        set area [expr {$area + [lindex $member 1]}]
+    }
+    foreach member [dict get $members $key] {
+        lassign $member name cell_area
+        set cell_mw [expr {$mw * $cell_area / $area}]
+        set_pdnsim_inst_power -inst $name -power [expr {$cell_mw / 1000.0}]
+        set cells_mw [expr {$cells_mw + $cell_mw}]
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -180,10 +250,10 @@ $source_pin setPlacementStatus FIRM
 # Solves
 # -----------------------------------------------------------------------------
 foreach count $ir_tile_counts {
-    set tile_watts [expr {$ir_partition_mw / 1000.0 / $count}]
     set tiles {}
     foreach site $partition_sites {
-        lassign $site name origin_x origin_y
+        lassign $site name origin_x origin_y partition_mw
+        set tile_watts [expr {$partition_mw / 1000.0 / $count}]
         set index 0
         foreach {master offset} $ir_tiles($count) {
             set tile [odb::dbInst_create $block [$db findMaster $master] ${name}_tile$index]
@@ -207,7 +277,9 @@ foreach count $ir_tile_counts {
     puts $done "tiles [llength $tiles]"
     puts $done "banks $banks"
     puts $done "sources $sources"
-    puts $done "cells $cell_note"
+    puts $done "cells $cells"
+    puts $done "cells_mw $cells_mw"
+    puts $done "moved_mw $moved_mw"
     close $done
 
     foreach tile $tiles {

@@ -23,45 +23,75 @@ source [file join [file dirname [info script]] anshan_pcl.common.sdc]
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------
+# Port references
+# ------------------------------------------------------------------------------
+# Sign-off times one corner at a time, each against the register nearest that
+# corner's mean clock arrival. A layout session with both corners loaded would
+# get one register for both, a few ps from either, so there the maximum delays
+# take the slow corner's register and the minimum delays the fast corner's.
+proc port_reference {clock side} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        return [at_mean_arrival $clock]
+    }
+    set found [::clock_arrival::sinks $clock]
+    if {[dict size $found] < 2} {
+        return [at_mean_arrival $clock]
+    }
+    set corner [expr {$side eq "max" ? "ss" : "ff"}]
+    if {![dict exists $found $corner]} {
+        error "port_reference: no corner $corner among [dict keys $found]"
+    }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins {
+        list [expr {abs($time - $mean)}] [get_full_name $pin] $pin
+    }]
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    return [list -clock $clock -reference_pin $nearest]
+}
+
+# ------------------------------------------------------------------------------
 # core_clk ports
 # ------------------------------------------------------------------------------
-set core_outside [at_mean_arrival core_clk]
+set core_late  [port_reference core_clk max]
+set core_early [port_reference core_clk min]
 
 # Key
 set key_inputs [get_ports {key_valid key_data[*] key_tag[*]}]
-set_input_delay  {*}$core_outside -max 280 $key_inputs
-set_input_delay  {*}$core_outside -min   0 $key_inputs
-set_output_delay {*}$core_outside -max 280 [get_ports key_ready]
-set_output_delay {*}$core_outside -min   0 [get_ports key_ready]
+set_input_delay  {*}$core_late  -max 280 $key_inputs
+set_input_delay  {*}$core_early -min   0 $key_inputs
+set_output_delay {*}$core_late  -max 280 [get_ports key_ready]
+set_output_delay {*}$core_early -min   0 [get_ports key_ready]
 
 # Result
-set_output_delay {*}$core_outside -max 310 [get_ports res_*]
-set_output_delay {*}$core_outside -min   0 [get_ports res_*]
+set_output_delay {*}$core_late  -max 310 [get_ports res_*]
+set_output_delay {*}$core_early -min   0 [get_ports res_*]
 
 # Core scan chains, idle in this mode and budgeted like the key and result
-set_input_delay  {*}$core_outside -max 280 [get_ports {scan_in[15:0]}]
-set_input_delay  {*}$core_outside -min   0 [get_ports {scan_in[15:0]}]
-set_output_delay {*}$core_outside -max 310 [get_ports {scan_out[15:0]}]
-set_output_delay {*}$core_outside -min   0 [get_ports {scan_out[15:0]}]
+set_input_delay  {*}$core_late  -max 280 [get_ports {scan_in[15:0]}]
+set_input_delay  {*}$core_early -min   0 [get_ports {scan_in[15:0]}]
+set_output_delay {*}$core_late  -max 310 [get_ports {scan_out[15:0]}]
+set_output_delay {*}$core_early -min   0 [get_ports {scan_out[15:0]}]
 
 # ------------------------------------------------------------------------------
 # fabric_clk ports
 # ------------------------------------------------------------------------------
-set fabric_outside [at_mean_arrival fabric_clk]
+set fabric_late  [port_reference fabric_clk max]
+set fabric_early [port_reference fabric_clk min]
 
 # AHB-Lite
 set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
-set_input_delay  {*}$fabric_outside -max 600 $ahb_inputs
-set_input_delay  {*}$fabric_outside -min   0 $ahb_inputs
-set_output_delay {*}$fabric_outside -max 600 $ahb_outputs
-set_output_delay {*}$fabric_outside -min   0 $ahb_outputs
+set_input_delay  {*}$fabric_late  -max 600 $ahb_inputs
+set_input_delay  {*}$fabric_early -min   0 $ahb_inputs
+set_output_delay {*}$fabric_late  -max 600 $ahb_outputs
+set_output_delay {*}$fabric_early -min   0 $ahb_outputs
 
 # Fabric scan chain, idle in this mode and budgeted like the core chains
-set_input_delay  {*}$fabric_outside -max 280 [get_ports {scan_in[16]}]
-set_input_delay  {*}$fabric_outside -min   0 [get_ports {scan_in[16]}]
-set_output_delay {*}$fabric_outside -max 310 [get_ports {scan_out[16]}]
-set_output_delay {*}$fabric_outside -min   0 [get_ports {scan_out[16]}]
+set_input_delay  {*}$fabric_late  -max 280 [get_ports {scan_in[16]}]
+set_input_delay  {*}$fabric_early -min   0 [get_ports {scan_in[16]}]
+set_output_delay {*}$fabric_late  -max 310 [get_ports {scan_out[16]}]
+set_output_delay {*}$fabric_early -min   0 [get_ports {scan_out[16]}]
 
 # ------------------------------------------------------------------------------
 # Scan ports

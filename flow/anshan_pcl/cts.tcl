@@ -185,55 +185,6 @@ estimate_parasitics -placement
 # buffers go in at the root of the register tree or of the partition feed,
 # whichever is earlier, until the partitions' registers trail the top's mean
 # register arrival by clock_balance_lag, within half a buffer.
-proc view_latency {view slew} {
-    set file [open $view]
-    set text [read $file]
-    close $file
-    set sum 0.0
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;\\s*cell_rise\\((\\w+)\\)\\s*\\S\\s*values\\(\"(\[^\"\]*)\"\\)" \
-                 $text -> template values]
-            || ![regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]*)\"\\)" \
-                 $text -> index]} {
-            error "$view has no $kind table for its clock pin"
-        }
-        set index  [split $index ,]
-        set values [split $values ,]
-        set value  [lindex $values end]
-        for {set i 1} {$i < [llength $index]} {incr i} {
-            if {$slew <= [lindex $index $i]} {
-                set x0 [lindex $index [expr {$i - 1}]]
-                set x1 [lindex $index $i]
-                set y0 [lindex $values [expr {$i - 1}]]
-                set y1 [lindex $values $i]
-                set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-                break
-            }
-        }
-        set sum [expr {$sum + $value}]
-    }
-    return [expr {$sum / 2.0}]
-}
-
-proc partition_pin_name {iterm} {
-    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-# Midpoint of the early and late arrival at each partition clock pin, at one
-# corner, read from the arrival report as the sign-off procedures read it.
-proc partition_arrival {pins corner} {
-    set sum 0.0
-    foreach entry $pins {
-        set name [partition_pin_name [lindex $entry 2]]
-        with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $name]]
-        if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            error "no arrival of core_clk at $name"
-        }
-        set sum [expr {$sum + ($early + $late) / 2.0}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
 set corner [lindex $corners 0]
 set view   $::env(PART_LIB_[string toupper $corner])
 set slew   [get_property [get_pins [partition_pin_name [lindex $partition_pins 0 2]]] slew_max_rise]
@@ -258,6 +209,7 @@ for {set round 0} {$round <= $clock_delay_rounds} {incr round} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+refer_ports_to_wires
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 set hold_repair_options {}

@@ -41,6 +41,7 @@ write_spef $::env(RESULTS)/13_detail_route.spef
 foreach corner $corners {
     read_spef -corner $corner $::env(RESULTS)/13_detail_route.spef
 }
+refer_ports_to_wires
 sta::redirect_file_begin $reports/route_timing.rpt
 report_worst_slack -max
 report_worst_slack -min

@@ -18,6 +18,67 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
     -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 eco_begin $::env(RESULTS)/13_detail_route.spef
+refer_ports_to_wires
+
+# -----------------------------------------------------------------------------
+# Partitions against the top's registers
+# -----------------------------------------------------------------------------
+# The tree stage balances on estimates, in steps of a whole delay buffer, and
+# the routed partitions' registers came out 7.5 ps ahead of the top's mean at
+# SS in layout T10, and 12.5 ps behind it in a trial build of T11 without
+# this step. Timed flat, the port budgets refer to the mean of all registers,
+# partitions included, so every ps of that gap moves both key input ends by
+# 0.8 ps against the top's own timing. On the
+# routed wires the buffers that all four partition pins share, from the root
+# of the feed back to the clock pin, are resized one at a time, each time
+# the one that brings the partitions nearest the top's mean, until they are
+# within clock_balance_tolerance of it.
+set block [ord::get_db_block]
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        lappend partition_pins [list 0 0 [$inst findITerm core_clk]]
+    }
+}
+set scene [lindex [lmap entry [sta::scenes] { $entry name }] 0]
+set slew  [get_property [get_pins [partition_pin_name [lindex $partition_pins 0 2]]] slew_max_rise]
+set inner [view_latency $::env(PART_LIB_SS) $slew]
+set mean  [mean_clock_arrival core_clk]
+
+set feed {}
+set inst [$block findInst clock_feed_root]
+while {$inst ne "NULL" && [regexp {^(clock_feed_root|clock_delay)} [$inst getName]]} {
+    lappend feed $inst
+    set inst [[[$inst findITerm A] getNet] getFirstOutput]
+    set inst [expr {$inst eq "NULL" ? "NULL" : [$inst getInst]}]
+}
+set db [ord::get_db]
+set gap [expr {[partition_arrival $partition_pins $scene] + $inner - $mean}]
+puts [format "clock balance: partitions %+.1f ps from the top's mean of %.1f ps" $gap $mean]
+for {set step 0} {$step < $clock_balance_steps && abs($gap) > $clock_balance_tolerance} {incr step} {
+    set best {}
+    foreach inst $feed {
+        set original [$inst getMaster]
+        foreach name $clock_balance_buffers {
+            set master [$db findMaster $name]
+            if {$master eq $original} {
+                continue
+            }
+            $inst swapMaster $master
+            set trial [expr {[partition_arrival $partition_pins $scene] + $inner - $mean}]
+            if {abs($trial) < abs($gap) - 1.0 && ($best eq {} || abs($trial) < abs([lindex $best 2]))} {
+                set best [list $inst $master $trial]
+            }
+        }
+        $inst swapMaster $original
+    }
+    if {$best eq {}} {
+        break
+    }
+    lassign $best inst master gap
+    $inst swapMaster $master
+    puts [format "clock balance: %s made %s, partitions %+.1f ps" [$inst getName] [$master getName] $gap]
+}
 
 # -----------------------------------------------------------------------------
 # Early clock leaves
@@ -59,6 +120,7 @@ dict for {leaf times} $leaves {
     incr delayed
 }
 puts [format "early clock leaves: %d of %d delayed, mean arrival %.1f ps" $delayed [dict size $leaves] $mean]
+refer_ports_to_wires
 
 # -----------------------------------------------------------------------------
 # Input port buffers

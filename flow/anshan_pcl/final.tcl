@@ -21,6 +21,7 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $::env(RESULTS)/16_
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RESULTS)/16_final.spef
 read_spef $::env(RESULTS)/16_final.spef
+refer_ports_to_wires
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -44,4 +44,24 @@ global_placement \
     -timing_driven \
     -routability_driven
 
+# The output registers fixed beside their pins are free again for
+# legalization and repair.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set reset_cell 0
+    foreach pattern $east_reset_cells {
+        if {[string match $pattern [$inst getName]]} {
+            set reset_cell 1
+        }
+    }
+    if {!$reset_cell} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "output registers: $released released"
+
 save_stage 8_global_place

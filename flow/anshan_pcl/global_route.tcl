@@ -19,6 +19,7 @@ set reports $::env(REPORTS)
 # -----------------------------------------------------------------------------
 global_route -congestion_report_file $reports/congestion_route.rpt
 estimate_parasitics -global_routing
+refer_ports_to_wires
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

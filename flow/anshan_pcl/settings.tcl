@@ -147,6 +147,10 @@ set place_density       0.60
 set east_reset_cells {u_east_reset/*}
 set east_reset_spot  {4.0 4.0}
 
+# Output registers stand this far inside the core edge at their pins.
+set output_register_gap   1.0
+set output_register_reach 20.0
+
 # =============================================================================
 # Repair
 # =============================================================================
@@ -190,7 +194,14 @@ set hold_margin        10.0
 # Routed repair
 # =============================================================================
 set eco_setup_margin    10.0
-set eco_hold_margin      5.0
+
+# The partitions' registers are brought within this of the top's mean at SS
+# by resizing the feed's shared buffers, one step at a time.
+set clock_balance_tolerance 3.0
+set clock_balance_steps     4
+set clock_balance_buffers   {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+                             BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set eco_hold_margin      4.0
 set hold_pad_setup_room 35.0
 set hold_vt_margin      10.0
 set hold_vt_setup_room   8.0

@@ -22,8 +22,9 @@ include checks/ir.mk
 
 check-ir-spread check-ir-faults: anshan_pcl_final pcl_search_abstract
 
-.PHONY: ci check-lock check-model check-function check-mutants check-early check-floorplan check-scan \
-        check-route check-layout-signoff check-faults
+.PHONY: ci check-lock check-model check-function check-function-part check-function-top check-mutants \
+        check-mutants-part check-mutants-top check-early check-floorplan check-scan check-route \
+        check-layout-signoff check-faults
 
 # -----------------------------------------------------------------------------
 # Specification, model and bench
@@ -34,15 +35,25 @@ check-lock:
 check-model:
 	python3 -m pytest -q model/tests
 
-# The partition is tested where it stands, in the top's bench.
-check-function:
+# The partition is tested where it stands, in the top's bench. The levels
+# run side by side.
+check-function: check-function-part check-function-top
+
+check-function-part:
 	signoff run signoff/pcl_search.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/pcl_search.function
+
+check-function-top:
 	signoff run signoff/anshan_pcl.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/anshan_pcl.function
 
 # Mutants are drawn over the partition's modules at its level and over all
-# modules at the top. Each level takes about 12 minutes on 12 cores.
-check-mutants:
+# modules at the top. Each level takes about 12 minutes on 12 cores, and the
+# two run side by side, on MUTANT_CORES each.
+check-mutants: check-mutants-part check-mutants-top
+
+check-mutants-part:
 	signoff run signoff/pcl_search.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/pcl_search.mutants
+
+check-mutants-top:
 	signoff run signoff/anshan_pcl.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/anshan_pcl.mutants
 
 # -----------------------------------------------------------------------------
@@ -108,12 +119,16 @@ check-faults: pcl_search_final
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: check-lock check-model check-function check-mutants pcl_search_final pcl_search_abstract anshan_pcl_final \
-    check-early check-floorplan check-scan check-route check-layout-signoff check-faults \
-    check-layout check-layout-top check-layout-faults check-gatesim check-gatesim-faults \
-    check-clock-tree check-flat-timing check-sta-faults check-equivalence check-equivalence-faults \
-    check-ir-spread check-ir-faults pcl_search_r2 check-function-r2 check-bench-r2 check-route-r2 check-scan-r2 \
-    check-equivalence-r2 check-equivalence-r2-fault anshan_pcl_r2_final check-function-r2-top
+# With make -j the prerequisites start from the left: the layout chain of
+# both levels first, which sets the run time, then the mutant checks, then
+# the rest as slots come free.
+ci: pcl_search_final pcl_search_abstract anshan_pcl_final check-mutants-part check-mutants-top \
+    check-lock check-model check-function check-early check-floorplan check-scan check-route \
+    check-layout-signoff check-faults check-layout check-layout-top check-layout-faults check-gatesim \
+    check-gatesim-faults check-clock-tree check-flat-timing check-sta-faults check-equivalence \
+    check-equivalence-faults check-ir-spread check-ir-faults pcl_search_r2 check-function-r2 check-bench-r2 \
+    check-route-r2 check-scan-r2 check-equivalence-r2 check-equivalence-r2-fault anshan_pcl_r2_final \
+    check-function-r2-top check-handoff-sdc check-handoff-sdc-fault
 	@echo "ci: all steps passed"
 
 # -----------------------------------------------------------------------------

@@ -239,17 +239,4 @@ doc_pictures: $(PART_BUILD)/pictures/16_final.png $(TOP_BUILD)/pictures/16_final
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# The views that chip integration takes, collected from the final stages:
-# GDS, netlist, SPEF and constraints of each level, and the partition's LEF
-# and timing views.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: pcl_search_final pcl_search_abstract anshan_pcl_final
-	@mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TOP)
-	cp $(PART_BUILD)/16_final.gds $(PART_BUILD)/16_final.v $(PART_BUILD)/16_final.spef $(PART_VIEWS) \
-	    $(HANDOFF)/$(PART)/
-	cp constraints/$(PART).func.sdc constraints/$(PART).shift.sdc constraints/$(PART).common.sdc $(HANDOFF)/$(PART)/
-	cp $(TOP_BUILD)/16_final.gds $(TOP_BUILD)/16_final.v $(TOP_BUILD)/16_final.spef $(HANDOFF)/$(TOP)/
-	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc $(HANDOFF)/$(TOP)/
-	@echo "handoff: views in $(HANDOFF)"
+include flow/handoff.mk

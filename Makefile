@@ -235,6 +235,14 @@ include eco/r2_top.mk
 doc_pictures: $(PART_BUILD)/pictures/16_final.png $(TOP_BUILD)/pictures/16_final.png
 	convert $(PART_BUILD)/pictures/16_final.png -resize 560x -colors 64 doc/pictures/pcl_search_routed.png
 	convert $(TOP_BUILD)/pictures/16_final.png -resize 1100x -colors 64 doc/pictures/anshan_pcl_routed.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_BUILD)/16_final.def PICTURE=$(PART_BUILD)/pictures/floorplan.png \
+	    PICTURE_MACROS="$(PART_MACROS)" PICTURE_LEFS= openroad -no_init -exit $(FLOW_COMMON)/floorplan_picture.tcl \
+	    > $(PART_BUILD)/logs/picture_floorplan.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/16_final.def PICTURE=$(TOP_BUILD)/pictures/floorplan.png \
+	    PICTURE_MACROS="$(TOP_MACROS)" PICTURE_LEFS=$(TOP_PART_LEF) openroad -no_init -exit \
+	    $(FLOW_COMMON)/floorplan_picture.tcl > $(TOP_BUILD)/logs/picture_floorplan.log 2>&1
+	convert $(PART_BUILD)/pictures/floorplan.png -resize 560x -colors 64 doc/pictures/pcl_search_floorplan.png
+	convert $(TOP_BUILD)/pictures/floorplan.png -resize 1100x -colors 64 doc/pictures/anshan_pcl_floorplan.png
 
 # =============================================================================
 # Hand-off views

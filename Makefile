@@ -146,7 +146,12 @@ STREAM        = $(LAYOUT_PYTHON) $(FLOW_COMMON)/stream.py --tech $(PLATFORM)/KLa
                 $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEF),--lef $(lef)) \
                 $(foreach gds,$(KIT_CELL_GDS),--cells $(gds)) --empty fakeram
 
-$(PART_BUILD)/16_final.gds: $(PART_BUILD)/16_final.odb $(FLOW_COMMON)/stream.py
+# The stream is stamped by content like the stages, so a new checkout does
+# not write it again.
+$(PART_BUILD)/16_final.gds.stamp: $(PART_BUILD)/16_final.odb FORCE
+	$(call content_stamp,$(PART_BUILD)/16_final.def $(FLOW_COMMON)/stream.py,$(PART_MACROS))
+
+$(PART_BUILD)/16_final.gds: $(PART_BUILD)/16_final.gds.stamp
 	@echo "stream: $(PART)"
 	@$(STREAM) --def $(PART_BUILD)/16_final.def --gds $@ --top $(PART) \
 	     $(foreach macro,$(PART_MACROS),--lef $(PLATFORM)/lef/$(macro).lef) > $(PART_BUILD)/logs/stream.log 2>&1 \

@@ -95,7 +95,10 @@ $(R2_BUILD)/16_final.odb: $(R2_BUILD)/16_final.stamp
 
 $(R2_BUILD)/16_final.def $(R2_BUILD)/16_final.v $(R2_BUILD)/16_final.spef: $(R2_BUILD)/16_final.odb
 
-$(R2_BUILD)/16_final.gds: $(R2_BUILD)/16_final.odb $(FLOW_COMMON)/stream.py
+$(R2_BUILD)/16_final.gds.stamp: $(R2_BUILD)/16_final.odb FORCE
+	$(call content_stamp,$(R2_BUILD)/16_final.def $(FLOW_COMMON)/stream.py,$(PART_MACROS))
+
+$(R2_BUILD)/16_final.gds: $(R2_BUILD)/16_final.gds.stamp
 	@echo "stream: $(PART) revision 2"
 	@$(STREAM) --def $(R2_BUILD)/16_final.def --gds $@ --top $(PART) \
 	     $(foreach macro,$(PART_MACROS),--lef $(PLATFORM)/lef/$(macro).lef) > $(R2_BUILD)/logs/stream.log 2>&1 \

@@ -102,7 +102,11 @@ anshan_pcl_final: $(TOP_BUILD)/16_final.odb $(TOP_BUILD)/16_final.gds
 # GDS
 # -----------------------------------------------------------------------------
 # The partitions take their layout from the partition's own GDS.
-$(TOP_BUILD)/16_final.gds: $(TOP_BUILD)/16_final.odb $(PART_BUILD)/16_final.gds $(FLOW_COMMON)/stream.py
+$(TOP_BUILD)/16_final.gds.stamp: $(TOP_BUILD)/16_final.odb $(PART_BUILD)/16_final.gds FORCE
+	$(call content_stamp,$(TOP_BUILD)/16_final.def $(TOP_PART_LEF) $(PART_BUILD)/16_final.gds \
+	    $(FLOW_COMMON)/stream.py,$(TOP_MACROS))
+
+$(TOP_BUILD)/16_final.gds: $(TOP_BUILD)/16_final.gds.stamp
 	@echo "stream: $(TOP)"
 	@$(STREAM) --def $(TOP_BUILD)/16_final.def --gds $@ --top $(TOP) --lef $(TOP_PART_LEF) \
 	     --cells $(PART_BUILD)/16_final.gds \

@@ -55,7 +55,11 @@ def main():
         print("stream: cells without a layout: " + " ".join(sorted(missing)))
         return 1
 
-    design.write(arguments.gds)
+    # Without timestamps the same layout gives the same bytes, so a GDS
+    # streamed again in a new checkout is the one sign-off judged.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    design.write(arguments.gds, save)
     print(f"stream: {arguments.gds} written, {len(list(top.called_cells()))} cells below {arguments.top}")
     return 0
 

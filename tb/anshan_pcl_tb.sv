@@ -1833,21 +1833,33 @@ module anshan_pcl_tb;
   endtask
 
   // Each threshold bit flipped, one below and the threshold itself. Slice 9
-  // has no key bits above 23, and its zone byte stays as aimed.
+  // has no key bits above 23, and its zone byte stays as aimed. A key with a
+  // 0 bit of the threshold flipped does not fall below it when that key bit
+  // is lost, so each such bit also gets a key with the bits below it
+  // cleared, which does.
   task automatic slice_keys(int set);
     for (int partition = 0; partition < PARTS; partition++)
       for (int level = 0; level < LEVELS; level++) begin
         int          code;
         logic [31:0] threshold;
+        logic [31:0] kept;
+        logic [31:0] values[$];
         code      = slice_code(level, set);
         threshold = slice_threshold(partition, level, code);
-        push_key(slice_key(partition, level, code, threshold - 32'd1));
-        push_key(slice_key(partition, level, code, threshold));
-        if (set == SLICE_SETS - 1)
-          continue;
-        for (int position = 0; position < 32; position++)
-          if (code < 9 || position < 8 || (position >= 16 && position < 24))
-            push_key(slice_key(partition, level, code, threshold ^ (32'h1 << position)));
+        kept      = (code >= 9) ? 32'h0000_ff00 : 32'h0;
+        values    = '{threshold - 32'd1, threshold};
+        for (int position = 0; position < 32 && set < SLICE_SETS - 1; position++)
+          if (code < 9 || position < 8 || (position >= 16 && position < 24)) begin
+            logic [31:0] flip;
+            logic [31:0] above;
+            flip  = 32'h1 << position;
+            above = (threshold | flip) & ~((flip - 32'h1) & ~kept);
+            values.push_back(threshold ^ flip);
+            if (!threshold[position] && above - flip < threshold)
+              values.push_back(above);
+          end
+        foreach (values[index])
+          push_key(slice_key(partition, level, code, values[index]));
       end
     keys.wait_empty();
     drain();
@@ -1878,16 +1890,30 @@ module anshan_pcl_tb;
   // ===========================================================================
   // Every lane of every partition holds a rule on both full base addresses.
   // With any zone, a key one bit off either address must miss in all 32
-  // lanes at once. With a zone per lane, the exact key must hit each lane on
-  // its own.
-  function automatic rule_fields_t prefix_rule(int partition, int lane, bit zoned);
+  // lanes at once. Then each lane takes a zone of its own and, pass by pass,
+  // shorter lengths. For a lane of length L, a key whose first difference
+  // from the base is at bit L-1 must miss and one whose first difference is
+  // at bit L must hit. A count that is wrong at one position of the first
+  // difference shows only against a length next to it, so the lengths are
+  // spread over the lanes.
+  localparam int LENGTH_PASSES = 4;
+
+  typedef struct {
+    int partition;
+    int lane;
+    int source_length;
+    int destination_length;
+  } length_case_t;
+
+  function automatic rule_fields_t prefix_rule(int partition, int lane, bit zoned, int source_length = 128,
+                                               int destination_length = 128);
     rule_fields_t rule;
     rule                    = zoned ? zone_rule(slice_rule_number(partition, lane), 8 * partition + lane) :
                                       rule_any(slice_rule_number(partition, lane));
     rule.source             = SOURCE_BASE;
-    rule.source_length      = 8'd128;
+    rule.source_length      = 8'(source_length);
     rule.destination        = DESTINATION_BASE;
-    rule.destination_length = 8'd128;
+    rule.destination_length = 8'(destination_length);
     return rule;
   endfunction
 
@@ -1895,12 +1921,46 @@ module anshan_pcl_tb;
     return make_key(source, destination, 16'($urandom), 16'($urandom), 8'($urandom), 8'(zone), 8'($urandom));
   endfunction
 
+  // Over the passes every length from 1 to 128 is held once on each address.
+  // A lane's destination takes the source length of the lane 16 places on.
+  function automatic int pass_length(int partition, int lane, int pass, bit destination);
+    int place;
+    place = (8 * partition + lane + (destination ? 16 : 0)) % (8 * PARTS);
+    return 128 - 8 * PARTS * pass - place;
+  endfunction
+
+  // Bits are counted from the top. Position 128 gives the base itself.
+  function automatic logic [127:0] first_difference(logic [127:0] base, int position);
+    logic [127:0] flip;
+    if (position >= 128)
+      return base;
+    flip = 128'h1 << (127 - position);
+    return base ^ flip ^ (random_address() & (flip - 128'h1));
+  endfunction
+
+  function automatic void boundary_keys(length_case_t lengths);
+    int zone;
+    zone = 8 * lengths.partition + lengths.lane;
+    push_key(prefix_key(SOURCE_BASE, DESTINATION_BASE, zone));
+    push_key(prefix_key(first_difference(SOURCE_BASE, lengths.source_length - 1), DESTINATION_BASE, zone));
+    push_key(prefix_key(first_difference(SOURCE_BASE, lengths.source_length), DESTINATION_BASE, zone));
+    push_key(prefix_key(SOURCE_BASE, first_difference(DESTINATION_BASE, lengths.destination_length - 1), zone));
+    push_key(prefix_key(SOURCE_BASE, first_difference(DESTINATION_BASE, lengths.destination_length), zone));
+  endfunction
+
+  task automatic write_lengths(length_case_t lengths);
+    write_table(rule_target(lengths.partition, PREFIX_ZONED, lengths.lane),
+                rule_word(prefix_rule(lengths.partition, lengths.lane, 1'b1, lengths.source_length,
+                                      lengths.destination_length)));
+  endtask
+
   task automatic prefix_sweep();
+    length_case_t passes[$];
+    length_case_t extra;
+
     for (int partition = 0; partition < PARTS; partition++)
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < LANES; lane++)
         write_table(rule_target(partition, PREFIX_ANY, lane), rule_word(prefix_rule(partition, lane, 1'b0)));
-        write_table(rule_target(partition, PREFIX_ZONED, lane), rule_word(prefix_rule(partition, lane, 1'b1)));
-      end
 
     for (int partition = 0; partition < PARTS; partition++)
       write_table(root_target(partition, 0),
@@ -1913,14 +1973,30 @@ module anshan_pcl_tb;
     keys.wait_empty();
     drain();
 
-    for (int partition = 0; partition < PARTS; partition++)
-      write_table(root_target(partition, 0),
-                  root_word(1'b1, child_leaf(PREFIX_ZONED, 8), slice_rule_number(partition, 0)));
-    for (int zone = 0; zone < 8 * PARTS; zone++) begin
-      push_key(prefix_key(SOURCE_BASE, DESTINATION_BASE, zone));
-      push_key(prefix_key(SOURCE_BASE ^ (128'h1 << $urandom_range(0, 127)), DESTINATION_BASE, zone));
-      push_key(prefix_key(SOURCE_BASE, DESTINATION_BASE ^ (128'h1 << $urandom_range(0, 127)), zone));
+    for (int pass = 0; pass < LENGTH_PASSES; pass++) begin
+      passes.delete();
+      for (int partition = 0; partition < PARTS; partition++)
+        for (int lane = 0; lane < LANES; lane++)
+          passes.push_back('{partition, lane, pass_length(partition, lane, pass, 1'b0),
+                             pass_length(partition, lane, pass, 1'b1)});
+      foreach (passes[index])
+        write_lengths(passes[index]);
+      if (pass == 0)
+        for (int partition = 0; partition < PARTS; partition++)
+          write_table(root_target(partition, 0),
+                      root_word(1'b1, child_leaf(PREFIX_ZONED, 8), slice_rule_number(partition, 0)));
+      foreach (passes[index])
+        boundary_keys(passes[index]);
+      keys.wait_empty();
+      drain();
     end
+
+    // Lane 3 of partition 0 also gets a source length of 111, which the
+    // passes do not give it, because a count one too high at that length
+    // survived the mutant check before.
+    extra = '{0, 3, 111, 128};
+    write_lengths(extra);
+    boundary_keys(extra);
     keys.wait_empty();
     drain();
   endtask

@@ -128,7 +128,7 @@ ci: pcl_search_final pcl_search_abstract anshan_pcl_final check-mutants-part che
     check-gatesim-faults check-clock-tree check-flat-timing check-sta-faults check-equivalence \
     check-equivalence-faults check-ir-spread check-ir-faults pcl_search_r2 check-function-r2 check-bench-r2 \
     check-route-r2 check-scan-r2 check-equivalence-r2 check-equivalence-r2-fault anshan_pcl_r2_final \
-    check-function-r2-top check-handoff-sdc check-handoff-sdc-fault
+    check-function-r2-top check-flat-timing-r2 check-handoff-sdc check-handoff-sdc-fault
 	@echo "ci: all steps passed"
 
 # -----------------------------------------------------------------------------
@@ -144,5 +144,5 @@ signoff-anshan_pcl: signoff-pcl_search anshan_pcl_final
 	signoff run signoff/anshan_pcl.toml --out $(SIGNOFF_OUT)/anshan_pcl
 
 signoff: signoff-anshan_pcl signoff-anshan_pcl_r2 check-layout check-layout-top check-gatesim check-clock-tree check-flat-timing \
-    check-equivalence check-ir-spread
+    check-flat-timing-r2 check-equivalence check-ir-spread
 	@echo "signoff: both levels of both revisions and the own checks have run"

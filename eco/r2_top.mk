@@ -56,3 +56,32 @@ check-function-r2-top: pcl_search_r2_rtl
 
 signoff-anshan_pcl_r2: signoff-pcl_search_r2 anshan_pcl_r2_final
 	signoff run signoff/$(TOP)_r2.toml --out $(SIGNOFF_OUT)/$(TOP)_r2
+
+# =============================================================================
+# Flat timing
+# =============================================================================
+# Revision 1's flat check, with the revision-2 partition's netlist, SPEF and
+# views inside the same routed top, in a build folder of its own.
+R2_STA      := $(BUILD)/stachecks_r2
+R2_FLAT_ENV  = CLOCKS=propagated SDC_DIR=constraints PART_NETLIST=$(R2_BUILD)/16_final.v \
+               PART_SPEF=$(R2_BUILD)/16_final.spef TOP_NETLIST=$(R2_TOP_BUILD)/16_final.v \
+               TOP_SPEF=$(R2_TOP_BUILD)/16_final.spef PART_LEF=$(R2_ABSTRACT)/$(PART).lef
+
+# Usage: $(call r2_flat_rule,VIEW,MODE,CORNER)
+define r2_flat_rule
+$(R2_STA)/flat/$(1).$(2).$(3).rpt: flow/common/flat_timing.tcl $(wildcard constraints/*.sdc) $(R2_BUILD)/16_final.odb \
+        $(R2_TOP_COPIES) $(R2_VIEWS)
+	$$(call run_sta,flow/common/flat_timing.tcl,$$(R2_FLAT_ENV) VIEW=$(1) MODE=$(2) CORNERS=$(3) \
+	    PART_LIB=$(R2_ABSTRACT)/$(PART)_$(3).lib REPORT=$$@)
+endef
+
+$(foreach view,flat partition top,$(foreach mode,$(STA_MODES),$(foreach corner,$(STA_CORNERS), \
+    $(eval $(call r2_flat_rule,$(view),$(mode),$(corner))))))
+
+R2_FLAT_REPORTS = $(foreach mode,$(STA_MODES),$(foreach corner,$(STA_CORNERS),$(R2_STA)/flat/$(1).$(mode).$(corner).rpt))
+
+.PHONY: check-flat-timing-r2
+check-flat-timing-r2: $(foreach view,flat partition top,$(call R2_FLAT_REPORTS,$(view)))
+	python3 checks/flat_timing.py $(addprefix --flat ,$(call R2_FLAT_REPORTS,flat)) \
+	    $(addprefix --partition ,$(call R2_FLAT_REPORTS,partition)) \
+	    $(addprefix --top ,$(call R2_FLAT_REPORTS,top))

@@ -166,16 +166,31 @@ proc reference_arrival {clock pin} {
 
 # The clock paths that the reference register shares with a port's own
 # registers lose their pessimism in the project's timing, and plain delays
-# cannot carry that credit. Each port's delay therefore takes the credit of
-# its worst path. A port without a path of that kind gets none.
+# cannot carry that credit, which differs from one register to the next.
+# Each port's delay therefore takes the credit that makes its worst path
+# under the plain delay equal its worst path under the project's: the worst
+# slack, less the worst slack with every path's credit taken out. A port
+# without a path of that kind gets none.
 proc shared_path_credit {direction side port} {
     set through [expr {$direction eq "input" ? "-from" : "-to"}]
-    set ends [find_timing_paths $through $port -path_delay $side -group_path_count 1]
+    set ends [find_timing_paths $through $port -path_delay $side -group_path_count 1000 \
+                  -endpoint_path_count 1000 -unique_paths_to_endpoint]
     if {[llength $ends] == 0} {
         return ""
     }
-    set worst [lindex [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0 1]
-    return [expr {abs([sta::time_sta_ui [$worst crpr]])}]
+    set worst      ""
+    set worst_bare ""
+    foreach end $ends {
+        set slack [get_property $end slack]
+        set bare  [expr {$slack - abs([sta::time_sta_ui [$end crpr]])}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$worst_bare eq "" || $bare < $worst_bare} {
+            set worst_bare $bare
+        }
+    }
+    return [expr {$worst - $worst_bare}]
 }
 
 # The budget moved by the reference register's arrival: late for input

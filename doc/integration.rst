@@ -9,13 +9,36 @@ Anshan-PCL Integration Notes
 1 Block
 =======
 
-``anshan_pcl`` is a hard block of about 1,376 x 275 um that classifies one
+``anshan_pcl`` is a hard block of 1,376.08 x 274.86 um that classifies one
 packet key per core clock cycle, and its LEF gives the exact outline. The chip
 places it twice, once per packet pipeline, from one master. Its function,
 floorplan and budgets are given in *Anshan-PCL Specification*, and its ports,
-registers and protocols in *Anshan-PCL Interface*.
+registers and protocols in *Anshan-PCL Interface*. Run names (S, T, P, E) refer
+to the block's runs table.
 
-2 Placement
+2 Revisions
+===========
+
+Two revisions are handed over. They differ only inside the search partition,
+as shown below.
+
+==========================  ==================================  ==================================
+Item                        Revision 1                          Revision 2
+==========================  ==================================  ==================================
+Spare bit of the rule word  ignored                             a TCP rule with it set matches
+                                                                only keys with ACK or RST set
+                                                                (*Anshan-PCL Specification*,
+                                                                section 12)
+Partition layout            run P10                             revision 1 with an ECO of 8 flops
+                                                                and 40 gates, no cell moved (E1)
+Top layout                  run T11                             T11, with the revision-2
+                                                                partition in its GDS
+Pins, outline, LEF          as below                            equal to revision 1
+Timing views                from the final stage                written anew from the ECO layout
+Sign-off                    see section 10                      see section 10
+==========================  ==================================  ==================================
+
+3 Placement
 ===========
 
 Both copies use the same views, with no tie-off, strap or parameter that
@@ -36,7 +59,7 @@ channel between the block and the statistics block or through feedthroughs in
 that block. The parser connects on the west edge and the result consumer on
 the east edge.
 
-3 Pins
+4 Pins
 ======
 
 The pins are grouped by edge as shown below. The LEF gives the layer and
@@ -51,42 +74,37 @@ South, west end   ahb_* (82), fabric_clk, core_rst_n,               within 100 u
                   scan_out[16]
 South, middle     core_clk                                          middle            1
 South, east end   scan_out[15:0]                                    east end          16
-East              res_valid, res_tag, res_hit, res_rule,            whole edge        70
-                  res_action
+East              res_valid, res_tag, res_hit, res_rule,            y = 56.7 to       70
+                  res_action                                        138.9 um
 North             none                                                                0
 ================  ================================================  ================  =====
 
-4 Clocks
-========
+5 Clocks, budgets and resets
+============================
 
 core_clk enters at the middle of the south edge and fabric_clk in the group at
 the west end of that edge. The two are asynchronous and need no phase
 relation, and the copies need no relation between their clocks. The block
-contains its own clock trees. Inside it, core_clk feeds the four partitions
-through a short balanced feed of their own, and the top's registers through
-a separate tree delayed to the partitions' registers, about 0.64 ns at SS
-from the pin (run T5 in the block's runs). Its timing takes each clock as
-ideal at its pin with the uncertainty of *Anshan-PCL Specification*, section
-11.1, which must also cover the jitter of the chip's clock sources.
+contains its own clock trees. core_clk feeds the four partitions through a
+short balanced feed of their own, and the top's registers through a separate
+tree delayed to the partitions' registers. The insertion delays at the port
+registers are shown below (run S12 on T11, mean of the level's registers).
 
-The key and result ports of a copy are synchronous to its core_clk and the AHB
-ports to its fabric_clk, with the port budgets of *Anshan-PCL Specification*,
-section 11.2. The consumer must take a result in every cycle, because the
-result port has no back-pressure.
+==========  ==========  ==========  ==========
+Clock       SS          TT          FF
+==========  ==========  ==========  ==========
+core_clk    664.3 ps    491.1 ps    391.4 ps
+fabric_clk  174.0 ps    128.9 ps    102.8 ps
+==========  ==========  ==========  ==========
 
-5 Bumps and power
-=================
-
-The block is fed from flip-chip bumps at a 50 um pitch for each rail over its
-whole area, about 150 bumps per rail. Its M9 straps lie under the bumps, and
-its IR analysis places a source at every bump, so the top level's share of the
-IR-drop limit (*Anshan-PCL Specification*, section 10) holds only with every
-bump present. The macro power used for that analysis is given in section 13.9
-of the same document. The standard-cell power follows from the first synthesis
-and the workload activity and is not known yet.
-
-6 Resets
-========
+The port budgets of *Anshan-PCL Specification*, section 11.2, are measured
+from those mean arrivals: an input's delay counts from the clock edge at the
+port plus the mean arrival, and an output's budget ends there. The key and
+result ports of a copy are synchronous to its core_clk and the AHB ports to
+its fabric_clk. The consumer must take a result in every cycle, because the
+result port has no back-pressure. The worst port paths of T11 hold a few ps
+at both ends on the key inputs and at least 13.8 ps on the results, as
+recorded in the block's run record T11.
 
 core_rst_n and fabric_rst_n are active low. They may be asserted at any time
 and for any length, including a single cycle, and released at any time,
@@ -94,49 +112,148 @@ because each is synchronized inside the block for both assertion and release.
 The logic resets on clock edges, so both clocks must run while a reset is
 asserted and when it is released. The core leaves reset only when the fabric's
 commit request is low, so fabric_clk must run for the core to leave reset. At
-power up both resets must be asserted together.
+power up both resets must be asserted together. A core reset alone leaves the
+AHB slave running, and a fabric reset alone leaves lookups running. After a
+core reset software must write the root registers and the default action
+again, while the other tables keep their contents.
 
-A core reset alone leaves the AHB slave running, and a fabric reset alone
-leaves lookups running. After a core reset software must write the root
-registers and the default action again, while the other tables keep their
-contents.
-
-7 Test
+6 Test
 ======
 
 The chip's test controller drives scan_en, test_mode and the 17 scan chains of
-each copy, which are described in *Anshan-PCL Specification*, sections 6 and
-8. In operation scan_en and test_mode must be 0. Functional operation and scan
-shift are the only timed modes, so capture is not timed at speed. In test mode
-the reset pins drive the resets directly, so the tester controls them, and
-every SRAM enable is forced low. The block contains no memory test logic, and
-its SRAMs are reached only through the functional path.
+each copy (*Anshan-PCL Specification*, section 8). The chains of T11 are
+listed below.
+
+=====================  ==========  ==========================  ==============
+Chain                  Clock       Ports                       Flops
+=====================  ==========  ==========================  ==============
+0 to 15                core_clk    scan_in[15:0],              914 or 915
+                                   scan_out[15:0]              each
+16                     fabric_clk  scan_in[16], scan_out[16]   480
+=====================  ==========  ==========================  ==============
+
+In operation scan_en and test_mode must be held at 0. Functional operation and
+scan shift are the only timed modes, so capture is not timed at speed. In test
+mode the reset pins drive the resets directly, so the tester controls them,
+and every SRAM enable is forced low. The block contains no memory test logic,
+and its SRAMs are reached only through the functional path.
+
+7 Bumps, power and IR drop
+==========================
+
+The block is fed from flip-chip bumps at a 50 um pitch for each rail over its
+whole area. Its supply pins are the M9 straps under the bumps, and
+``signoff/anshan_pcl.bumps.toml`` lists the feed point of every bump that its
+IR analysis assumes, so the top's share of the IR-drop limit holds only with
+every bump present. On the workload a partition takes 238.6 mW (run S11) and
+the whole block 999.1 mW (S12).
+
+The drop per rail, stacked across the levels, is shown below (partition:
+S11; top: S12 on T11, and the own check with the partitions' current spread
+and the top's cells at their power in S12's workload run).
+
+======  ==========  ==================  =====  ==================  =====  =====
+Rail    Partition   Top, own check      Sum    Top, sign-off       Sum    Limit
+======  ==========  ==================  =====  ==================  =====  =====
+VDD     0.61%       0.76%               1.37%  2.45%               3.06%  3%
+VSS     0.69%       0.78%               1.47%  2.66%               3.35%  3%
+======  ==========  ==================  =====  ==================  =====  =====
+
+Sign-off's analysis draws each partition's current through one node on each
+of its M6 supply pins, on its centre line, which the own check does not. The
+top's figure with sign-off's load model is over its 2.25% share and stays
+open (section 10).
 
 8 Hand-off views
 ================
 
-The views handed over for each revision are listed below. Revision 2, the
-``r2`` variant, adds the meaning of the rule word's spare bit to revision 1.
-The Makefile builds every view from a clean checkout.
+``make handoff`` collects the views of both revisions and both levels in
+``build/handoff``, one folder for each: ``r1_pcl_search``, ``r1_anshan_pcl``,
+``r2_pcl_search`` and ``r2_anshan_pcl``. Every file is named after its design,
+so the folders of the two revisions hold the same names. The Makefile builds
+every view from a clean checkout. Each folder contains the files below.
 
-===============  ==========================================  ===========================
-View             anshan_pcl                                  pcl_search
-===============  ==========================================  ===========================
-GDS              merged layout, partitions included          contained in the top's GDS
-LEF              abstract with pins and blockages            abstract
-Liberty          timing model at the SS and FF corners       timing model
-Netlist          routed Verilog netlist                      routed Verilog netlist
-SPEF             extracted parasitics                        extracted parasitics
-SDC              constraints for func and shift              constraints for func and
-                                                             shift
-===============  ==========================================  ===========================
+===========================  ====================================================
+File                         Contents
+===========================  ====================================================
+``NAME.gds``                 layout, in the top's case with its partitions
+``NAME.lef``                 abstract with pins and blockages
+``NAME_ss.lib``, ``_tt``,    timing model at SS, TT and FF
+``_ff``
+``NAME.v``                   routed netlist
+``NAME.spef``                extracted parasitics
+``NAME.MODE.CORNER.sdc``     stand-alone constraints for func and shift at SS,
+                             TT and FF
+===========================  ====================================================
 
-The views of revision 2 are built by ``make pcl_search_r2`` and ``make
-anshan_pcl_r2_final``. The partition's LEF is the same as in revision 1, since
-the change moves no pin and no existing cell, and its timing views are written
-anew from the ECO database. The top of revision 2 has revision 1's placement,
-routing, netlist and SPEF, and its GDS holds the revision-2 partition.
+``manifest.txt`` lists every file with its SHA-256 checksum, together with
+the commit that the views were collected at and whether the tree had
+uncommitted changes.
+
+The top's LEF and timing models are written as the partition's are, from the
+final stage, with one corner loaded in each session and from the constraints
+without their driving cells. The partitions enter as hard macros with the
+timing models of the same revision. The top of revision 2 is the routed top
+of revision 1 around the revision-2 partition, so its LEF equals that of
+revision 1, and its timing models differ only as the partitions' do (area,
+and a few hundredths of a ps). The models leave out path exceptions that name
+a -through or -to point, which can only make them tighter.
+
+The project's constraints count each port budget from the register nearest
+the mean clock arrival of the level's registers, which they find on the clock
+tree. The hand-off files give the same budgets as plain numbers against the
+clock edge at the clock port, one file for each mode and corner, written from
+the final netlist and SPEF. Each delay is the budget plus the reference
+register's arrival at that corner (the late arrival for input maximum and
+output minimum, the early one otherwise). Where that register shares part of
+its clock path with a port's own registers, the delay also carries the credit
+that the timing gives for the shared part. Each file names its reference
+registers, their arrivals, the stage and the commit in its header.
+
+Plain delays against the real clocks keep every clock name, exception and
+clock pair of the project's constraints, so only the port delays change. A
+virtual clock would have moved the port paths into clock pairs that the
+crossing exceptions do not name, and it would still have needed one latency
+for each corner. ``make check-handoff-sdc`` times every port of each level and
+revision in both modes at SS and FF with both sets of constraints and fails
+if any worst setup or hold slack differs by more than 1 ps.
 
 The SRAM views are typical only and carry a 10% derate, so timing figures that
-depend on them are estimates. The sign-off status of each level is stated in
-the README.
+depend on them are estimates.
+
+9 Hand-off by level
+===================
+
+The views of each level are built by the targets below.
+
+=========================  ==================================================
+Target                     Result
+=========================  ==================================================
+``make pcl_search``        revision 1 partition with its views
+``make anshan_pcl_final``  revision 1 top
+``make pcl_search_r2``     revision 2 partition, ECO on the routed partition
+``make anshan_pcl_r2_final``  revision 2 top
+``make handoff``           all four folders and the manifest
+=========================  ==================================================
+
+10 Sign-off status
+==================
+
+The status of each level and revision is shown below. The README gives the
+same table with its commits.
+
+==============  ==========  ======================  ==========================================
+Level           Revision    Whole sign-off run      Verdict
+==============  ==========  ======================  ==========================================
+pcl_search      1           S11                     SIGNOFF PASS
+anshan_pcl      1           S12 on T11              SIGNOFF OPEN on static IR drop alone
+pcl_search      2           S8                      SIGNOFF PASS (on the GDS streamed before
+                                                    the stream became reproducible)
+anshan_pcl      2           S9 on T10               SIGNOFF OPEN on static IR drop alone; T11
+                                                    not yet judged whole
+==============  ==========  ======================  ==========================================
+
+The top is not signed off at either revision. Its static IR drop is open
+because sign-off's analysis draws each partition's current through one node
+on each M6 supply pin, which no widening of the top's M8 and M9 can carry
+within 2.25%; the own check in section 7 stands in for it.

@@ -1061,12 +1061,27 @@ runs.
 
 Measured, a partition takes 238.6 mW, about 3.2 W/mm², and its own grid drops
 0.61% on VDD and 0.69% on VSS from its M6 pins. The sign-off analysis of the
-top takes each partition's current in at one point on each M6 supply pin, on
-the partition's centre line, so the top's M8 carries 0.34 A a partition
-sideways to the nearest bump column. With M8 and M9 as wide as the layers
-allow, that model drops about 2.7% at the top. With each partition's current
-spread over its area, which is how a partition draws it, the top drops about
-1.5%, so the two levels together stay within 3%.
+top powers each partition as one block and draws its 340.9 mA through one
+node on each of its 47 M6 supply pins, on the partition's centre line, so
+the top's M8 must carry that current sideways to the nearest bump column.
+With M8 and M9 as wide as the layers allow, that model drops 2.45% on VDD and
+2.66% on VSS at the top. The project's own check draws each partition's
+current over its area, as a partition draws it, and takes the top's cells at
+their power in the sign-off power run on the workload. It reads 0.76% and
+0.78% at the top. The stacked figures are shown below (partition: run S11;
+top: run S12 on layout T11).
+
+======  =========  =====================  =====  ===================  =====  =====
+Rail    Partition  Top, own check         Sum    Top, sign-off        Sum    Limit
+======  =========  =====================  =====  ===================  =====  =====
+VDD     0.61%      0.76%                  1.37%  2.45%                3.06%  3%
+VSS     0.69%      0.78%                  1.47%  2.66%                3.35%  3%
+======  =========  =====================  =====  ===================  =====  =====
+
+With the own check the two levels together stay within 3%. With sign-off's
+load model they do not, and the top's share stays open as a limit of that
+model. Both sums add worst points that lie in different places, so they are
+upper bounds.
 
 13.10 Hold repair
 -----------------

@@ -40,6 +40,7 @@ T8     bcee522  anshan_pcl  GDS              +1.5     0          +5.1    0      
 T9     a2fc209  anshan_pcl  GDS              +4.0     0          +3.4    0         0      see record
 T10    e4591c7  anshan_pcl  GDS              +2.2     0          +3.1    0         0      see record
 E1     28d9f2a  pcl_search  ECO (rev. 2)     +3.4     0          +5.1    0         0      +48 cells
+T11    c5f35e6  anshan_pcl  GDS              +4.7     0          +4.8    0         0      see record
 =====  =======  ==========  ===============  =======  =========  ======  ========  =====  ============
 
 From P4 on, WNS is read with SS alone in the final stage, as sign-off reads
@@ -69,6 +70,10 @@ Records:
   clock leaves and the delay cells on the result outputs; whole sign-off
   runs S6 (partition, again) and S7 (top).
 * ``e1_spare_bit_eco.rst``: revision 2 as an ECO on the routed partition.
+* ``t11_top_port_paths.rst``: T11, where the top's port paths spent their
+  budget, and the changes to the top's flow that followed.
+* ``ir_stack.rst``: the top's IR drop, the sign-off analysis's partition
+  load, the own check's cell power and the drop stacked across the levels.
 
 The function checks of the sign-off command were run as shown below.
 
@@ -108,4 +113,13 @@ S8     967408d  pcl_search  E1      SIGNOFF PASS (revision 2): 29 passed; setup 
                                     hold +1.3 ps, frozen with 48 cells added, none moved
 S9     9541238  anshan_pcl  T10+E1  SIGNOFF OPEN (revision 2): 29 passed; open: ir
                                     (2.66%, tool); setup +7.2 ps, hold +0.013 ps
+S10    c5f35e6  anshan_pcl  T11     stopped at the start: the partition's GDS had been
+                                    streamed again with new timestamps since S6, so the
+                                    levels check could not have matched it
+S11    3dadb98  pcl_search  P10     SIGNOFF PASS: 28 passed; setup +5.9 ps, hold +1.3 ps,
+                                    IR 0.69%, mutants 30 of 30 and 19 of 20, on the
+                                    reproducible GDS
+S12    d720179  anshan_pcl  T11     SIGNOFF OPEN: 28 passed; open: ir (2.66%, tool);
+                                    setup +5.3 ps, hold +2.9 ps, port skew 21.4 ps,
+                                    mutants 30 of 30 and 18 of 20, die 378,229.9 um²
 =====  =======  ==========  ======  ====================================================

@@ -122,4 +122,7 @@ S11    3dadb98  pcl_search  P10     SIGNOFF PASS: 28 passed; setup +5.9 ps, hold
 S12    d720179  anshan_pcl  T11     SIGNOFF OPEN: 28 passed; open: ir (2.66%, tool);
                                     setup +5.3 ps, hold +2.9 ps, port skew 21.4 ps,
                                     mutants 30 of 30 and 18 of 20, die 378,229.9 um²
+S13    13e8920  pcl_search  E1      SIGNOFF PASS (revision 2): 29 passed; setup +7.3 ps,
+                                    hold +1.3 ps, frozen with 48 cells added, none moved,
+                                    on the reproducible GDS
 =====  =======  ==========  ======  ====================================================

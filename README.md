@@ -10,58 +10,68 @@ staging, dispatch and the AHB-Lite table port at the west end and the result
 merge, round-two decision and action table at the east end. The design has 132
 SRAM macros (32 per partition and 4 action banks).
 
-![Routed partition](doc/pictures/pcl_search_routed.png)
+![Partition floorplan](doc/pictures/pcl_search_floorplan.png)
 
-The picture shows one routed partition (run P10): lane pairs 0 and 1, the
-tree column with its channel, and lane pairs 2 and 3, from west to east, under
-the M5 and M6 supply straps. The routed top (run T10) is in
-`doc/pictures/anshan_pcl_routed.png`.
+The picture shows the routed partition (layout P10) without its wires: lane
+pairs 0 and 1, the tree column with its node banks, and lane pairs 2 and 3,
+from west to east, each lane a column of three rule banks, with the cell rows
+in the channels between them. `doc/pictures` also holds the top's floorplan
+(layout T11: the west region, four partitions in a row and the east region
+with its action banks) and both routed layouts.
 
 ## Status
 
-Both levels are built from RTL to GDS by make. The search partition is
-signed off: its whole sign-off run S6 on layout P10, rebuilt at commit
-a2fc209 from an empty build folder with the figures of S3, gives SIGNOFF
-PASS. The top's whole sign-off run S7 on layout T10 (commit d14d113) gives
-SIGNOFF OPEN: every check passes but IR drop, which stands in
-`signoff/pending` as a limit of the sign-off tool's load model, with an own
-check in its place (see Open). So the top is not signed off. Flat timing
-across both levels, an own check, misses by 2.4 ps on one result output.
-Revision 2, the spare-bit ECO on the routed partition, is built and proved
-equal to its RTL, and the partition of revision 2 is signed off (S8,
-SIGNOFF PASS at 967408d). The top of revision 2 gives SIGNOFF OPEN in its
-whole run S9 (at 9541238), on IR drop alone, as revision 1's top does.
+Each level and revision has been judged by a whole run of the sign-off
+command, as shown below.
+
+| Level | Revision | Layout | Whole run | Verdict | Commit |
+|---|---|---|---|---|---|
+| `pcl_search` | 1 | P10 | S11 | SIGNOFF PASS | 3dadb98 |
+| `anshan_pcl` | 1 | T11 | S12 | SIGNOFF OPEN: 28 passed, open: ir (tool row) | d720179 |
+| `pcl_search` | 2 | E1 | S13 | SIGNOFF PASS | 13e8920 |
+| `anshan_pcl` | 2 | T10 with E1 | S9 | SIGNOFF OPEN on IR drop; the revision-2 top on T11 not yet run whole | 9541238 |
+
+The search partition is signed off at both revisions (S11 and S13). The
+top is not signed off: its whole run S12 on layout T11 gives SIGNOFF OPEN,
+with every check passing but static IR drop, which stands in
+`signoff/pending` as a limit of the sign-off tool's load model, with the
+project's own check in its place (see Open). The top of revision 2 on T11
+is still to be run whole, and release 1.0 follows that run.
 
 ### Targets against measured results
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 690 ps at SS, setup, partition | +5.9 ps (sign-off, every mode and corner) | S6 on P10, a2fc209 |
-| Hold at FF, partition | +1.3 ps (sign-off) | S6 on P10, a2fc209 |
-| Core clock 690 ps at SS, top | +7.2 ps (sign-off, every mode and corner) | S7 on T10, d14d113 |
-| Hold at FF, top | +0.0 ps (sign-off; met, 13 fs to spare) | S7 on T10, d14d113 |
-| Fabric clock 1250 ps, AHB 600 ps each way | met at the top (sign-off) | S7 on T10, d14d113 |
-| Port registers within 5% of the period of the mean clock arrival, top | 18.0 ps from the mean at worst (sign-off, limit 34.5 ps) | S7 on T10, d14d113 |
-| Flat timing across the levels | -2.4 ps setup on res_rule[10] at SS (open); every other mode and corner met | P10 and T10, e4591c7 |
-| Round-one lookups per 1000 cycles >= 1000 | 1000 | S6, S7, bench run `+test=workload` |
-| Round-two lookups per 1000 cycles >= 500 | 500 | S6, S7, bench run `+test=workload` |
-| Round-one latency <= 36 cycles | 34 cycles | S6, S7, bench run `+test=workload` |
-| Utilization 62% in the partition | 61.7% (cells, taps and macros over the core) | S6 on P10 |
-| Channels between partitions <= 10 um | 9.97 um | T10 |
-| Outline 5:1 | 1376.1 x 274.9 um (5.01) | T10 |
-| SLVT <= 28% of cells | 18.9% partition, 2.3% top (placement, which T10 shares with T7) | P10, T7 |
-| Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | P10, T10 |
-| Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P10, T10 |
-| Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S6 on P10 |
-| Static IR drop 2.25% top, with bump feed points | sign-off 2.45% VDD, 2.66% VSS (open, tool's load model); own check with the partitions' current spread 1.29% VDD, 1.50% VSS | S7 on T10, d14d113; own check on T10 |
-| Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, 967408d |
-| No control output unknown after reset | passes at both levels and on the RTL | CI run, 967408d |
-| Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, 967408d |
-| Netlist equal to the RTL | partition proved register by register; top proved with registers free | CI run, 967408d |
+| Core clock 690 ps at SS, setup, partition | +5.9 ps (sign-off, every mode and corner) | S11 on P10, 3dadb98 |
+| Hold at FF, partition | +1.3 ps (sign-off) | S11 on P10, 3dadb98 |
+| Core clock 690 ps at SS, top | +5.3 ps (sign-off, every mode and corner) | S12 on T11, d720179 |
+| Hold at FF, top | +2.9 ps (SRAM address pin; key inputs +3.8 ps) (sign-off) | S12 on T11, d720179 |
+| Fabric clock 1250 ps, AHB 600 ps each way | met at the top (sign-off) | S12 on T11, d720179 |
+| Port registers within 5% of the period of the mean clock arrival, top | 21.4 ps from the mean at worst (sign-off, limit 34.5 ps) | S12 on T11, d720179 |
+| Flat timing across the levels | met at every mode and corner: +2.6 ps setup (func SS), +5.3 ps hold (func FF); revision 2: +4.8 and +5.3 ps | own check on P10 and T11, d720179 |
+| Round-one lookups per 1000 cycles >= 1000 | 1000 | S11, S12, bench run `+test=workload` |
+| Round-two lookups per 1000 cycles >= 500 | 500 | S11, S12, bench run `+test=workload` |
+| Round-one latency <= 36 cycles | 34 cycles | S11, S12, bench run `+test=workload` |
+| Outline at RTL freeze, partition <= 73,150 um² | 73,106.6 um² (286.524 x 255.15 um) | S11 |
+| Outline at RTL freeze, top <= 378,300 um² | 378,229.9 um² (1,376.08 x 274.86 um) | S12 |
+| Utilization 62% in the partition | 61.7% (cells, taps and macros over the core) | S11 on P10 |
+| Channels between partitions <= 10 um | 9.97 um | T11 |
+| Outline 5:1 | 1376.1 x 274.9 um (5.01) | T11 |
+| SLVT <= 28% of cells | 8.9% partition, 1.3% top | P10, T11 |
+| Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | P10, T11 |
+| Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P10, T11 |
+| Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S11 on P10 |
+| Static IR drop 2.25% top, with bump feed points | sign-off 2.45% VDD, 2.66% VSS (open, tool's load model); own check with the partitions' current spread and the workload's cell power 0.76% VDD, 0.78% VSS | S12 on T11; own check on T11 |
+| Static IR drop 3% in all, stacked | own check 1.37% VDD and 1.47% VSS; with sign-off's top figure 3.06% VDD and 3.35% VSS | S11, S12, own check |
+| Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, f491ebe |
+| No control output unknown after reset | passes at both levels and on the RTL | CI run, f491ebe |
+| Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, f491ebe |
+| Netlist equal to the RTL | partition proved register by register; top proved with registers free | CI run, f491ebe |
 | Revision 2: about 50 gates and up to 8 flops, up to 300 cells added or moved | 40 gates and 8 flops added, none moved | E1, 28d9f2a |
-| Revision 2: ECO equal to the patched RTL | proved register by register; sign-off equiv, rtl and frozen pass | E1, 28d9f2a |
+| Revision 2: ECO equal to the patched RTL | proved register by register; sign-off equiv, rtl and frozen pass | E1, 28d9f2a; S13 |
 | Lane match setup slack >= 60 ps in revision 1 (plan) | 49.9 ps at the worst lane (missed); 20.9 ps after the ECO | E1 |
-| Sign-off (`signoff run`) | partition SIGNOFF PASS (S6); top SIGNOFF OPEN (S7, IR pending); revision 2: partition SIGNOFF PASS (S8), top SIGNOFF OPEN (S9, IR pending) | S6, S7, S8, S9 |
+| Mutants (85% of all, 70% of control) | partition 30 of 30 and 19 of 20; top 30 of 30 and 18 of 20 | S11, S12 |
+| CI within 30 minutes (aim), 180 (limit) | 54 minutes from a clean clone with an empty HOME, while whole sign-off runs shared the machine (was 111) | CI run, f491ebe |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
@@ -95,74 +105,96 @@ pitch with 9.97 um channels, between the west and east regions.
 
 ## Closed
 
-- Specification, interface, design review and integration notes (`doc/`).
+- Specification, interface, design review and integration notes (`doc/`),
+  the integration notes with both revisions, their views and corners, the
+  pins, bumps and stacked IR drop, clocks, resets, scan chains, port budgets
+  and each item not signed off.
 - Reference model with its tests and generated test cases (`model/`,
   `tests/cases/`), revision 2's spare-bit case included.
 - RTL of both levels (`rtl/`) and the self-checking top-level testbench
   (`tb/`): all eleven bench runs pass at both levels; coverage is 100% of
-  lines and branches at both levels; mutants: partition 28 of 30 and 19 of
-  20 (S6), top 30 of 30 and 18 of 20 (S7).
+  lines and branches at both levels; mutants: partition 30 of 30 and 19 of
+  20 (S11), top 30 of 30 and 18 of 20 (S12). The compares run sweeps every prefix
+  length in every lane and sets keys under each threshold bit, which caught
+  the two prefix-length count survivors.
 - Constraints of both levels and both modes (`constraints/`), with every
   exception's reason and the derivation of the hop budgets.
 - Flow of both levels from RTL to GDS: floorplan, power grid, scan
   insertion and stitching, placement, clock trees, routing, repair on the
   routed database by corner, hand-off netlist, SPEF and GDS, and the
-  partition's LEF and timing views, one corner a session.
-- The search partition: SIGNOFF PASS (S6, as S3 before it), with setup and
-  hold met at every mode and corner, clocks, electrical limits, IR drop,
-  power, DRC, LVS, routing, equivalence, RTL match, crossings, gate
-  simulation, coverage and mutants.
-- The top: every check of the sign-off command but IR drop passes in S7,
+  partition's LEF and timing views, one corner a session. The GDS stream
+  writes no timestamps, so a new checkout gives the files that sign-off
+  judged.
+- The search partition: SIGNOFF PASS (S11, with the figures of S3 and S6),
+  with setup and hold met at every mode and corner, clocks, electrical
+  limits, IR drop, power, DRC, LVS, routing, equivalence, RTL match,
+  crossings, gate simulation, coverage, mutants and the outline goal.
+- The top's port paths (T11, `runs/t11_top_port_paths.rst`): output
+  registers beside their pins, port budgets referred to each corner's
+  register on the routed wires, the partitions' registers balanced to the
+  top's mean on the routed wires, and a second hold round. Flat timing
+  across both levels is met at every mode and corner at both revisions.
+- The top: every check of the sign-off command but IR drop passes in S12,
   among them setup and hold at every mode and corner, the port registers'
-  clock skew, electrical limits, DRC, LVS, power (1.0 W), equivalence, RTL
-  match, gate simulation and levels.
-- Revision 2 of the partition (`eco/`, `flow/pcl_search_r2/`, run E1),
-  signed off in S8 (SIGNOFF PASS, frozen check included): the
+  clock skew, electrical limits, DRC, LVS, power, equivalence, RTL match,
+  gate simulation, levels and the outline goal.
+- Revision 2 of the partition (`eco/`, `flow/pcl_search_r2/`, run E1): the
   RTL patch, the ECO on the routed database (8 flops and 40 gates, no cell
   moved, no router marker), the proof of the ECO netlist against the patched
   RTL, the bench patch with the run `+test=spare`, which fails on revision
-  1's RTL and passes on revision 2's, and the sign-off command's function,
-  frozen, equivalence, RTL, structure and slack checks on it. The top of
-  revision 2 (`eco/r2_top.mk`): the routed top of revision 1 streamed
-  around the revision-2 partition, whose function, frozen, equivalence,
-  RTL, structure, slack and electrical checks pass.
+  1's RTL and passes on revision 2's, signed off in S8. The top of revision
+  2 (`eco/r2_top.mk`): the routed top of revision 1 streamed around the
+  revision-2 partition, with its flat timing. The partition of revision 2
+  is signed off again in S13 (SIGNOFF PASS, frozen with 48 cells added and
+  none moved; setup +7.3 ps, hold +1.3 ps), on the reproducible GDS.
+- Hand-off (`make handoff`, `flow/handoff.mk`): both revisions and both
+  levels, each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+  stand-alone constraints by mode and corner, and a manifest. The top has
+  its own LEF and timing views. `make check-handoff-sdc` shows the
+  stand-alone constraints give every port the slack of the project's own
+  within 1 ps.
 - Own checks of both levels, each with a fault case that fails: floorplan and
   scan targets, scan chain trace and shift simulation, four-state reset
   simulation, macro pin access, channel overflow, hold cells, clock skew and
   insertion delay, flat timing, flow slack and router markers, IR drop of the
-  top with each partition's current spread over its area, and each level's
-  proof of equivalence to its RTL (the partition's register by register, the
-  top's with registers free).
+  top with each partition's current spread over its area and the top's cells
+  at their workload power, the hand-off constraints, and each level's proof
+  of equivalence to its RTL (the partition's register by register, the top's
+  with registers free).
+- CI runs the layout chain, the two levels' mutant checks and the rest side
+  by side (`make -j 4`), in 54 minutes at f491ebe (111 at 967408d).
 
 ## Open
 
-- Top static IR drop, both revisions: sign-off reads 2.45% (VDD) and 2.66%
-  (VSS) against 2.25% (S5, S7 and S9 alike). Its analysis takes each partition's 0.24 W in at
-  one point on each of the partition's 47 M6 supply pins, on the
-  partition's centre line, and the widest legal M8 and M9 cannot carry that
+- Top static IR drop, both revisions: sign-off reads 2.45% VDD, 2.66% VSS against
+  2.25% (S12; S5, S7 and S9 alike). Its analysis powers each partition as
+  one block and draws its 340.9 mA through one node on each of the
+  partition's 47 M6 supply pins, on its centre line
+  (`runs/ir_stack.rst`), and the widest legal M8 and M9 cannot carry that
   sideways to the bump columns within the limit
-  (`runs/t6_top_grid_and_balance.rst`). The row `anshan_pcl:ir` is pending
+  (`runs/t6_top_grid_and_balance.rst`). The row `anshan_pcl*:ir` is pending
   as a tool limitation, and the own check `anshan_pcl_ir_spread` stands in:
-  1.29% and 1.50% with each partition's current spread over 26 tiles, 2.53%
-  and 2.66% with one tile, close to sign-off's figure.
-- Flat timing across the levels misses by 2.4 ps on res_rule[10] at SS
-  (`anshan_pcl_flat_timing`, T10). In the flat session the port budgets
-  refer to a register near the mean of all registers, partitions included,
-  which lies 53 ps ahead of the top's own mean arrival.
-- Top hold at FF is met in sign-off with 13 fs to spare (key_data[40] to
-  u_key_input.entry_key[0][40]); the flow's 5 ps hold margin at the top's
-  inputs is what sign-off's own extraction takes.
-- Revision 2 at the top: SIGNOFF OPEN on IR drop, as above (S9). The top
-  of revision 2 takes the routed top of revision 1 whole, so its [frozen]
-  table can only compare netlists:
-  the check refuses a start DEF equal to the final one, and cannot read
-  revision 1's database (a newer schema than its reader).
-- Hand-off of revision 2: `make handoff` collects revision 1's views only;
-  revision 2's are built in `build/pcl_search_r2` and `build/anshan_pcl_r2`.
+  0.76% VDD, 0.78% VSS with each partition's current spread over 26 tiles and the
+  top's cells at their power in S12's workload run. Stacked on the
+  partition's own drop that gives 1.37% VDD and 1.47% VSS against 3%; with sign-off's
+  top figure it would be 3.06% VDD and 3.35% VSS.
+- Revision 2: the top of revision 2 on T11 still needs its whole run before
+  the release (the partition of revision 2 passed again in S13, on the
+  reproducible GDS). The top of revision 2 takes the routed top of revision 1 whole,
+  so its [frozen] table can only compare netlists: the check refuses a start
+  DEF equal to the final one, and cannot read revision 1's database (a newer
+  schema than its reader). The IR own check has no power summary of
+  revision 2 yet; it is generated from the top's whole run of revision 2.
+- The key inputs are the top's tightest paths, with 3.8 to 5.3 ps at both
+  ends in sign-off (T11). Clock-gating the two key entries would take their
+  enable mux off the port path and widen the window by about 15 ps; it was
+  not made, because it reopens the top's RTL (`runs/t11_top_port_paths.rst`).
 - Revision 1's lane match path keeps 49.9 to 94.2 ps of setup at SS, under
   the plan's 60 ps on lanes 0, 1 and 4 (`runs/e1_spare_bit_eco.rst`).
-- Mutant survivors: the lane-reset terms (seen at no port) and two
-  prefix-length count bits (`tb/README.rst`, section 5).
+- Mutant survivors: the lane-reset terms, which no port can show
+  (`tb/README.rst`, section 5).
+- Release 1.0 (`make signoff` from a clean clone and the release section)
+  follows the whole runs of revision 2.
 
 ## Building
 
@@ -175,7 +207,8 @@ in `tools/README.rst`; `tools/tools.mk` holds their command lines.
 | `make pcl_search_abstract` | partition LEF and timing views, one corner a session |
 | `make anshan_pcl_final` | top from RTL to GDS in `build/anshan_pcl` |
 | `make pcl_search_r2` | revision 2 of the partition, the ECO on the routed partition, with its patched RTL and bench, netlist, GDS and views, in `build/pcl_search_r2` |
-| `make handoff` | GDS, netlist, SPEF and constraints of both levels, and the partition's LEF and timing views, in `build/handoff` |
+| `make anshan_pcl_r2_final` | revision 2 of the top: revision 1's routed top streamed around the revision-2 partition, in `build/anshan_pcl_r2` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone constraints of both levels and both revisions, in `build/handoff` with a manifest |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (outside CI) |
 | `make ci` | the test command (below) |
 
@@ -183,23 +216,28 @@ A stage is redone only when the content of its inputs changes.
 
 ### Test command
 
-    make ci
+    make -j 4 ci THREADS=4 MUTANT_CORES=5
 
-`.ci/run` calls it. It runs the lock of the specification's limits, the model
-tests, the bench, coverage and mutant checks of each level through the
-sign-off command, the flow of both levels at full size to GDS, the early
-sign-off on each placed level and the sign-off command's placement, macro,
-grid and routing checks on each final layout, the flow reports (negative
-slack or router markers not in `signoff/pending` fail), the proof of each
-level's last netlist against its RTL, and the project's own checks with their
-fault cases. For revision 2 it builds the ECO and the top around it, runs the
-function checks of both levels on the patched RTL and bench, the revision-2
-bench run on both revisions' RTL, and the ECO's route, scan and equivalence
-checks with the equivalence fault case. From a clean clone with an empty
-HOME it passed in about 111 minutes at commit 967408d (the commits after it
-change only documents, records and pending rows), on this project's 15-core
-machine while whole sign-off runs shared it, with the mutant checks on 4
-cores (`MUTANT_CORES=4`; CI uses 12).
+`.ci/run` calls it, with the mutant cores set from the machine's (half of
+what the four layout threads leave). It runs the lock of the
+specification's limits, the model tests, the bench, coverage and mutant
+checks of each level through the sign-off command, the flow of both levels
+at full size to GDS, the early sign-off on each placed level and the
+sign-off command's placement, macro, grid and routing checks on each final
+layout, the flow reports (negative slack or router markers not in
+`signoff/pending` fail), the proof of each level's last netlist against its
+RTL, and the project's own checks with their fault cases. For revision 2 it
+builds the ECO and the top around it, runs the function checks of both
+levels on the patched RTL and bench, the revision-2 bench run on both
+revisions' RTL, and the ECO's route, scan and equivalence checks with the
+equivalence fault case.
+
+make starts the layout chain first, since it sets the run time, and the two
+levels' mutant checks beside it; every layout session keeps four threads,
+so a stage gives the same database as a build by hand. From a clean clone
+with an empty HOME it passed in 54 minutes (3,240 s) at commit f491ebe, on
+this project's 15-core machine while the whole sign-off runs S13 and S14
+shared it; one step at a time it had taken 111 minutes at 967408d.
 
 ### Tools needed
 

@@ -248,8 +248,7 @@ Level           Revision    Whole sign-off run      Verdict
 pcl_search      1           S11                     SIGNOFF PASS
 anshan_pcl      1           S12 on T11              SIGNOFF OPEN on static IR drop alone
 pcl_search      2           S13                     SIGNOFF PASS
-anshan_pcl      2           S9 on T10               SIGNOFF OPEN on static IR drop alone; T11
-                                                    not yet judged whole
+anshan_pcl      2           S14 on T11              SIGNOFF OPEN on static IR drop alone
 ==============  ==========  ======================  ==========================================
 
 The top is not signed off at either revision. Its static IR drop is open

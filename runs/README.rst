@@ -125,4 +125,7 @@ S12    d720179  anshan_pcl  T11     SIGNOFF OPEN: 28 passed; open: ir (2.66%, to
 S13    13e8920  pcl_search  E1      SIGNOFF PASS (revision 2): 29 passed; setup +7.3 ps,
                                     hold +1.3 ps, frozen with 48 cells added, none moved,
                                     on the reproducible GDS
+S14    f491ebe  anshan_pcl  T11+E1  SIGNOFF OPEN (revision 2): 29 passed; open: ir
+                                    (2.66%, tool); setup +5.3 ps, hold +2.9 ps, levels on
+                                    S13, mutants 30 of 30 and 18 of 20
 =====  =======  ==========  ======  ====================================================

@@ -29,14 +29,15 @@ command, as shown below.
 | `pcl_search` | 1 | P10 | S11 | SIGNOFF PASS | 3dadb98 |
 | `anshan_pcl` | 1 | T11 | S12 | SIGNOFF OPEN: 28 passed, open: ir (tool row) | d720179 |
 | `pcl_search` | 2 | E1 | S13 | SIGNOFF PASS | 13e8920 |
-| `anshan_pcl` | 2 | T10 with E1 | S9 | SIGNOFF OPEN on IR drop; the revision-2 top on T11 not yet run whole | 9541238 |
+| `anshan_pcl` | 2 | T11 with E1 | S14 | SIGNOFF OPEN: 29 passed, open: ir (tool row) | f491ebe |
 
 The search partition is signed off at both revisions (S11 and S13). The
 top is not signed off: its whole run S12 on layout T11 gives SIGNOFF OPEN,
 with every check passing but static IR drop, which stands in
 `signoff/pending` as a limit of the sign-off tool's load model, with the
-project's own check in its place (see Open). The top of revision 2 on T11
-is still to be run whole, and release 1.0 follows that run.
+project's own check in its place (see Open). The top of revision 2 (S14 on
+T11 with the revision-2 partition) gives the same verdict with the same
+figures. Release 1.0 is not made yet.
 
 ### Targets against measured results
 
@@ -167,7 +168,7 @@ pitch with 9.97 um channels, between the west and east regions.
 ## Open
 
 - Top static IR drop, both revisions: sign-off reads 2.45% VDD, 2.66% VSS against
-  2.25% (S12; S5, S7 and S9 alike). Its analysis powers each partition as
+  2.25% (S12 and S14; S5, S7 and S9 alike). Its analysis powers each partition as
   one block and draws its 340.9 mA through one node on each of the
   partition's 47 M6 supply pins, on its centre line
   (`runs/ir_stack.rst`), and the widest legal M8 and M9 cannot carry that
@@ -178,9 +179,8 @@ pitch with 9.97 um channels, between the west and east regions.
   top's cells at their power in S12's workload run. Stacked on the
   partition's own drop that gives 1.37% VDD and 1.47% VSS against 3%; with sign-off's
   top figure it would be 3.06% VDD and 3.35% VSS.
-- Revision 2: the top of revision 2 on T11 still needs its whole run before
-  the release (the partition of revision 2 passed again in S13, on the
-  reproducible GDS). The top of revision 2 takes the routed top of revision 1 whole,
+- Revision 2: the top of revision 2 is open on IR drop as revision 1's is
+  (S14, levels passing on S13). The top of revision 2 takes the routed top of revision 1 whole,
   so its [frozen] table can only compare netlists: the check refuses a start
   DEF equal to the final one, and cannot read revision 1's database (a newer
   schema than its reader). The IR own check has no power summary of

@@ -21,6 +21,7 @@ include checks/equivalence.mk
 include checks/ir.mk
 
 check-ir-spread check-ir-faults: anshan_pcl_final pcl_search_abstract
+check-ir-spread-r2: anshan_pcl_final pcl_search_r2_abstract
 
 .PHONY: ci check-lock check-model check-function check-function-part check-function-top check-mutants \
         check-mutants-part check-mutants-top check-early check-floorplan check-scan check-route \
@@ -128,21 +129,27 @@ ci: pcl_search_final pcl_search_abstract anshan_pcl_final check-mutants-part che
     check-gatesim-faults check-clock-tree check-flat-timing check-sta-faults check-equivalence \
     check-equivalence-faults check-ir-spread check-ir-faults pcl_search_r2 check-function-r2 check-bench-r2 \
     check-route-r2 check-scan-r2 check-equivalence-r2 check-equivalence-r2-fault anshan_pcl_r2_final \
-    check-function-r2-top check-flat-timing-r2 check-handoff-sdc check-handoff-sdc-fault
+    check-function-r2-top check-flat-timing-r2 check-ir-spread-r2 check-handoff-sdc check-handoff-sdc-fault
 	@echo "ci: all steps passed"
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # Every level is built to GDS, judged by the sign-off command, the partition
-# first, and then by the project's own checks. This runs outside CI.
+# first, and then by the project's own checks. This runs outside CI. The
+# whole runs go one at a time, in the order that the levels check needs
+# (each top after its own revision's partition), while make builds the next
+# level beside them; each writes to the command's own folder for its
+# configuration (build/signoff/NAME), where the levels check and the IR
+# power summaries look. SIGNOFF_FLAGS passes e.g. "--record -j 10".
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-pcl_search signoff-anshan_pcl
 signoff-pcl_search: pcl_search_final pcl_search_abstract
-	signoff run signoff/pcl_search.toml --out $(SIGNOFF_OUT)/pcl_search
+	signoff run signoff/pcl_search.toml $(SIGNOFF_FLAGS)
 
 signoff-anshan_pcl: signoff-pcl_search anshan_pcl_final
-	signoff run signoff/anshan_pcl.toml --out $(SIGNOFF_OUT)/anshan_pcl
+	signoff run signoff/anshan_pcl.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-anshan_pcl signoff-anshan_pcl_r2 check-layout check-layout-top check-gatesim check-clock-tree check-flat-timing \
-    check-flat-timing-r2 check-equivalence check-ir-spread
+    check-flat-timing-r2 check-equivalence check-ir-spread check-ir-spread-r2
 	@echo "signoff: both levels of both revisions and the own checks have run"

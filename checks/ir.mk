@@ -15,6 +15,7 @@ IR_TOP_DB   ?= $(TOP_BUILD)/16_final.odb
 IR_PART_LEF ?= $(TOP_PART_LEF)
 IR_BUMPS    ?= $(TOP_BUMPS)
 IR_POWER    ?= checks/ir_power.txt
+IR_POWER_R2 ?= checks/ir_power_r2.txt
 
 # About one tile per 11 um of partition width. A single tile is solved as
 # well and reported as the lumped figure.
@@ -50,6 +51,17 @@ check-ir-spread:
 	$(call ir_solve,$(IR_BUILD)/spread,$(IR_BUMPS))
 	$(IR_JUDGE) --dir $(IR_BUILD)/spread --pending $(IR_PENDING)
 
+# Revision 2 keeps revision 1's routed top and the partition's pins; what
+# differs is the partition's LEF of its own revision and the power of its
+# own whole run, which its summary carries.
+.PHONY: check-ir-spread-r2 ir-power-summary-r2
+check-ir-spread-r2: THREADS := $(IR_THREADS)
+check-ir-spread-r2: IR_PART_LEF = $(R2_ABSTRACT)/$(PART).lef
+check-ir-spread-r2: IR_POWER = $(IR_POWER_R2)
+check-ir-spread-r2:
+	$(call ir_solve,$(IR_BUILD)/spread_r2,$(IR_BUMPS))
+	$(IR_JUDGE) --dir $(IR_BUILD)/spread_r2 --pending $(IR_PENDING) --key $(TOP)_r2_ir_spread
+
 # The same check fed from the bumps of the westmost 50 um alone must fail
 # on its figures.
 check-ir-faults:
@@ -63,13 +75,22 @@ check-ir-faults:
 # -----------------------------------------------------------------------------
 # Power summary
 # -----------------------------------------------------------------------------
-# Rewrites the committed summary from a whole sign-off run of both levels.
+# Rewrites the committed summary from a whole sign-off run of both levels
+# (the sign-off command's own folders, named for each configuration).
 # IR_POWER_RUN names that run for the file's header, e.g. "S7 (layout T10)".
 IR_SIGNOFF_TOP  ?= $(SIGNOFF_OUT)/$(TOP)
 IR_SIGNOFF_PART ?= $(SIGNOFF_OUT)/$(PART)
 IR_POWER_RUN    ?=
 
+# Usage: $(call ir_summary,TOP_RUN,PART_RUN,PART_LEF,OUT,TARGET)
+define ir_summary
+	python3 checks/ir_spread.py summarize --top-run $(1) --part-run $(2) \
+	    --part-lef $(3) --cell-lef $(KIT_CELL_LEF) --limits $(IR_LIMITS) --run "$(IR_POWER_RUN)" \
+	    --target $(5) --out $(4)
+endef
+
 ir-power-summary:
-	python3 checks/ir_spread.py summarize --top-run $(IR_SIGNOFF_TOP) --part-run $(IR_SIGNOFF_PART) \
-	    --part-lef $(IR_PART_LEF) --cell-lef $(KIT_CELL_LEF) --limits $(IR_LIMITS) --run "$(IR_POWER_RUN)" \
-	    --out $(IR_POWER)
+	$(call ir_summary,$(IR_SIGNOFF_TOP),$(IR_SIGNOFF_PART),$(IR_PART_LEF),$(IR_POWER),$@)
+
+ir-power-summary-r2:
+	$(call ir_summary,$(SIGNOFF_OUT)/$(TOP)-r2,$(SIGNOFF_OUT)/$(PART)-r2,$(R2_ABSTRACT)/$(PART).lef,$(IR_POWER_R2),$@)

@@ -206,5 +206,5 @@ clean_pcl_search_r2:
 check-function-r2: pcl_search_r2_rtl
 	signoff run signoff/$(PART)_r2.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(PART)_r2.function
 
-signoff-pcl_search_r2: pcl_search_r2 signoff-pcl_search
-	signoff run signoff/$(PART)_r2.toml --out $(SIGNOFF_OUT)/$(PART)_r2
+signoff-pcl_search_r2: pcl_search_r2 signoff-pcl_search signoff-anshan_pcl
+	signoff run signoff/$(PART)_r2.toml $(SIGNOFF_FLAGS)

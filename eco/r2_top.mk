@@ -55,7 +55,7 @@ check-function-r2-top: pcl_search_r2_rtl
 	signoff run signoff/$(TOP)_r2.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(TOP)_r2.function
 
 signoff-anshan_pcl_r2: signoff-pcl_search_r2 anshan_pcl_r2_final
-	signoff run signoff/$(TOP)_r2.toml --out $(SIGNOFF_OUT)/$(TOP)_r2
+	signoff run signoff/$(TOP)_r2.toml $(SIGNOFF_FLAGS)
 
 # =============================================================================
 # Flat timing

@@ -191,7 +191,7 @@ check-scan-r2: $(R2_BUILD)/16_final.odb
 # =============================================================================
 # Revision 2 targets
 # =============================================================================
-pcl_search_r2: pcl_search_r2_rtl pcl_search_r2_final pcl_search_r2_abstract
+pcl_search_r2: pcl_search_r2_rtl pcl_search_r2_synth pcl_search_r2_final pcl_search_r2_abstract
 
 clean_pcl_search_r2:
 	rm -rf $(R2_BUILD)
@@ -206,5 +206,8 @@ clean_pcl_search_r2:
 check-function-r2: pcl_search_r2_rtl
 	signoff run signoff/$(PART)_r2.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(PART)_r2.function
 
-signoff-pcl_search_r2: pcl_search_r2 signoff-pcl_search signoff-anshan_pcl
+# The run reads the patched RTL's synthesis as its files.synth, which the ECO
+# itself does not need; the release run of make signoff from an empty build
+# folder stopped here without it.
+signoff-pcl_search_r2: pcl_search_r2 pcl_search_r2_synth signoff-pcl_search signoff-anshan_pcl
 	signoff run signoff/$(PART)_r2.toml $(SIGNOFF_FLAGS)

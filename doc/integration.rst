@@ -159,6 +159,10 @@ VDD     0.61%       0.76%               1.37%  2.45%               3.06%  3%
 VSS     0.69%       0.78%               1.47%  2.66%               3.35%  3%
 ======  ==========  ==================  =====  ==================  =====  =====
 
+Revision 2 reads the same: the own check with revision 2's partition LEF and
+the power of its whole runs (partition S13, 238.6 mW; top S14) gives 0.76%
+VDD and 0.78% VSS, and sign-off's top figure is that of revision 1.
+
 Sign-off's analysis draws each partition's current through one node on each
 of its M6 supply pins, on its centre line, which the own check does not. The
 top's figure with sign-off's load model is over its 2.25% share and stays
@@ -243,13 +247,17 @@ The status of each level and revision is shown below. The README gives the
 same table with its commits.
 
 ==============  ==========  ======================  ==========================================
-Level           Revision    Whole sign-off run      Verdict
+Level           Revision    Whole sign-off runs     Verdict
 ==============  ==========  ======================  ==========================================
-pcl_search      1           S11                     SIGNOFF PASS
-anshan_pcl      1           S12 on T11              SIGNOFF OPEN on static IR drop alone
-pcl_search      2           S13                     SIGNOFF PASS
-anshan_pcl      2           S14 on T11              SIGNOFF OPEN on static IR drop alone
+pcl_search      1           S11; release S15        SIGNOFF PASS
+anshan_pcl      1           S12; release S16 (T11)  SIGNOFF OPEN on static IR drop alone
+pcl_search      2           S13; release S18        SIGNOFF PASS
+anshan_pcl      2           S14; release S19 (T11)  SIGNOFF OPEN on static IR drop alone
 ==============  ==========  ======================  ==========================================
+
+The release runs S15, S16, S18 and S19 come from ``make signoff`` in a clean
+clone with an empty build folder (see the README, section Release 1.0); they rebuilt the layouts
+that S11 to S14 judged, byte for byte, and gave the same figures.
 
 The top is not signed off at either revision. Its static IR drop is open
 because sign-off's analysis draws each partition's current through one node

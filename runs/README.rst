@@ -74,6 +74,8 @@ Records:
   budget, and the changes to the top's flow that followed.
 * ``ir_stack.rst``: the top's IR drop, the sign-off analysis's partition
   load, the own check's cell power and the drop stacked across the levels.
+* ``release_1_0.rst``: ``make signoff`` from a clean clone with an empty
+  build folder for release 1.0 (runs S15 to S18).
 
 The function checks of the sign-off command were run as shown below.
 
@@ -128,4 +130,16 @@ S13    13e8920  pcl_search  E1      SIGNOFF PASS (revision 2): 29 passed; setup 
 S14    f491ebe  anshan_pcl  T11+E1  SIGNOFF OPEN (revision 2): 29 passed; open: ir
                                     (2.66%, tool); setup +5.3 ps, hold +2.9 ps, levels on
                                     S13, mutants 30 of 30 and 18 of 20
+S15    1501d63  pcl_search  P10     SIGNOFF PASS: 29 passed (record among them); the
+                                    figures of S11, release run of make signoff
+S16    1501d63  anshan_pcl  T11     SIGNOFF OPEN: 29 passed; open: ir (2.66%, tool); the
+                                    figures of S12, release run of make signoff
+S17    1501d63  pcl_search  E1      FAIL (revision 2): size, equiv, gatesim, record;
+                                    files.synth not built by make signoff; 26 passed
+S18    a50bc1d  pcl_search  E1      SIGNOFF PASS (revision 2): 30 passed; the figures
+                                    of S13 but mutants 30 of 30 (S13 judged a stale
+                                    patched bench), release run of make signoff
+S19    a50bc1d  anshan_pcl  T11+E1  SIGNOFF OPEN (revision 2): 30 passed; open: ir
+                                    (2.66%, tool); the figures of S14, levels on S18,
+                                    release run of make signoff
 =====  =======  ==========  ======  ====================================================

@@ -21,23 +21,71 @@ with its action banks) and both routed layouts.
 
 ## Status
 
-Each level and revision has been judged by a whole run of the sign-off
-command, as shown below.
+Each level and revision has been judged by whole runs of the sign-off
+command: the closure runs S11 to S14, and the release runs S15 to S19 of
+`make signoff` from a clean clone with an empty build folder, which rebuilt
+the same layouts byte for byte and gave the same verdicts and figures, but
+for revision 2's partition mutants: 30 of 30 in S18, where S13 had judged a
+stale patched bench and read 28 of 30 (`runs/release_1_0.rst`; S17 failed on
+a missing make prerequisite, fixed in a50bc1d, and S18 repeated it).
 
-| Level | Revision | Layout | Whole run | Verdict | Commit |
+| Level | Revision | Layout | Closure run, commit | Release run, commit | Verdict |
 |---|---|---|---|---|---|
-| `pcl_search` | 1 | P10 | S11 | SIGNOFF PASS | 3dadb98 |
-| `anshan_pcl` | 1 | T11 | S12 | SIGNOFF OPEN: 28 passed, open: ir (tool row) | d720179 |
-| `pcl_search` | 2 | E1 | S13 | SIGNOFF PASS | 13e8920 |
-| `anshan_pcl` | 2 | T11 with E1 | S14 | SIGNOFF OPEN: 29 passed, open: ir (tool row) | f491ebe |
+| `pcl_search` | 1 | P10 | S11, 3dadb98 | S15, 1501d63 | SIGNOFF PASS |
+| `anshan_pcl` | 1 | T11 | S12, d720179 | S16, 1501d63 | SIGNOFF OPEN: 29 passed, open: ir (tool row) |
+| `pcl_search` | 2 | E1 | S13, 13e8920 | S18, a50bc1d | SIGNOFF PASS |
+| `anshan_pcl` | 2 | T11 with E1 | S14, f491ebe | S19, a50bc1d | SIGNOFF OPEN: 30 passed, open: ir (tool row) |
 
-The search partition is signed off at both revisions (S11 and S13). The
-top is not signed off: its whole run S12 on layout T11 gives SIGNOFF OPEN,
-with every check passing but static IR drop, which stands in
-`signoff/pending` as a limit of the sign-off tool's load model, with the
-project's own check in its place (see Open). The top of revision 2 (S14 on
-T11 with the revision-2 partition) gives the same verdict with the same
-figures. Release 1.0 is not made yet.
+The search partition is signed off at both revisions. The top is not signed
+off at either revision: its whole runs give SIGNOFF OPEN, with every check
+passing but static IR drop, which stands in `signoff/pending` as a limit of
+the sign-off tool's load model, with the project's own check in its place
+(see Open). The top of revision 2 gives the same figures as revision 1's.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its design, flow,
+constraints and checks are those of commit a50bc1d. `make signoff` ran from
+a clean clone with an empty build folder at 1501d63 (`runs/release_1_0.rst`):
+it built every level and revision, passed every own check, and gave S15 and
+S16; revision 2's partition run S17 then failed, because its synthesis
+netlist was not a prerequisite of its make target and had never been built
+in that folder. a50bc1d adds the prerequisite and nothing else; make then
+went on in the same clone and build folder (no layout was rebuilt) and gave
+S18 and S19. The commits after a50bc1d change only records and documents.
+
+| Level | Revision | Release run | Verdict at the release |
+|---|---|---|---|
+| `pcl_search` | 1 | S15 | SIGNOFF PASS, 29 checks passed |
+| `anshan_pcl` | 1 | S16 | SIGNOFF OPEN: 29 passed; open: ir (2.45% VDD, 2.66% VSS against 2.25%, tool row) |
+| `pcl_search` | 2 | S18 | SIGNOFF PASS, 30 checks passed (frozen among them: 48 cells added, none moved) |
+| `anshan_pcl` | 2 | S19 | SIGNOFF OPEN: 30 passed; open: ir (2.45% VDD, 2.66% VSS against 2.25%, tool row); levels on S18 |
+
+Every own check of `make signoff` passed in the same run: flat timing
+across the levels at both revisions, the top's IR drop with the partitions'
+current spread at both revisions (0.76% VDD, 0.78% VSS), clock skew and
+insertion, macro pin access, channel overflow, hold cells, scan shift,
+four-state reset and each level's equivalence to its RTL.
+
+What stays open at the release is listed under Open: the top's static IR
+drop under the sign-off tool's load model (both revisions), the key inputs'
+narrow window, revision 1's lane match slack against the plan, the
+lane-reset mutant survivors, and the action banks' power as the sign-off
+command counts it.
+
+The hand-off views are rebuilt from a clean checkout by these targets:
+
+| Command | Result |
+|---|---|
+| `make handoff` | `build/handoff`: `r1_pcl_search`, `r1_anshan_pcl`, `r2_pcl_search`, `r2_anshan_pcl`, each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDC by mode and corner, and `manifest.txt` with the commit and each file's SHA-256 |
+| `make pcl_search_abstract`, `make pcl_search_r2_abstract` | the partition's LEF and timing views of each revision |
+| `make anshan_pcl_abstract`, `make anshan_pcl_r2_abstract` | the top's own LEF and timing views of each revision |
+| `make check-handoff-sdc` | the stand-alone constraints against the project's, port by port |
+| `make signoff` | every level and revision to GDS, the four whole sign-off runs and the own checks |
+
+`doc/integration.rst` gives the chip team the revisions, pins, clocks,
+resets, scan chains, bumps, stacked IR drop, views and what is not signed
+off.
 
 ### Targets against measured results
 
@@ -62,7 +110,7 @@ figures. Release 1.0 is not made yet.
 | Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | P10, T11 |
 | Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P10, T11 |
 | Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S11 on P10 |
-| Static IR drop 2.25% top, with bump feed points | sign-off 2.45% VDD, 2.66% VSS (open, tool's load model); own check with the partitions' current spread and the workload's cell power 0.76% VDD, 0.78% VSS | S12 on T11; own check on T11 |
+| Static IR drop 2.25% top, with bump feed points | sign-off 2.45% VDD, 2.66% VSS (open, tool's load model); own check with the partitions' current spread and the workload's cell power 0.76% VDD, 0.78% VSS, at both revisions | S12 and S16 on T11; own check on T11 (release run, a50bc1d) |
 | Static IR drop 3% in all, stacked | own check 1.37% VDD and 1.47% VSS; with sign-off's top figure 3.06% VDD and 3.35% VSS | S11, S12, own check |
 | Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, f491ebe |
 | No control output unknown after reset | passes at both levels and on the RTL | CI run, f491ebe |
@@ -71,8 +119,8 @@ figures. Release 1.0 is not made yet.
 | Revision 2: about 50 gates and up to 8 flops, up to 300 cells added or moved | 40 gates and 8 flops added, none moved | E1, 28d9f2a |
 | Revision 2: ECO equal to the patched RTL | proved register by register; sign-off equiv, rtl and frozen pass | E1, 28d9f2a; S13 |
 | Lane match setup slack >= 60 ps in revision 1 (plan) | 49.9 ps at the worst lane (missed); 20.9 ps after the ECO | E1 |
-| Mutants (85% of all, 70% of control) | partition 30 of 30 and 19 of 20; top 30 of 30 and 18 of 20 | S11, S12 |
-| CI within 30 minutes (aim), 180 (limit) | 54 minutes from a clean clone with an empty HOME, while whole sign-off runs shared the machine (was 111) | CI run, f491ebe |
+| Mutants (85% of all, 70% of control) | partition 30 of 30 and 19 of 20 at both revisions; top 30 of 30 and 18 of 20 | S11, S12; release runs S15, S16, S18 |
+| CI within 30 minutes (aim), 180 (limit) | 55 minutes from a clean clone with an empty HOME, while the release's whole sign-off runs shared the machine (54.5 at 1501d63, 111 at 967408d) | CI run, a50bc1d |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
@@ -147,7 +195,9 @@ pitch with 9.97 um channels, between the west and east regions.
   2 (`eco/r2_top.mk`): the routed top of revision 1 streamed around the
   revision-2 partition, with its flat timing. The partition of revision 2
   is signed off again in S13 (SIGNOFF PASS, frozen with 48 cells added and
-  none moved; setup +7.3 ps, hold +1.3 ps), on the reproducible GDS.
+  none moved; setup +7.3 ps, hold +1.3 ps), on the reproducible GDS, and in
+  the release run S18 with the current bench (mutants 30 of 30, where S13's
+  stale patched bench read 28 of 30; `runs/release_1_0.rst`).
 - Hand-off (`make handoff`, `flow/handoff.mk`): both revisions and both
   levels, each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
   stand-alone constraints by mode and corner, and a manifest. The top has
@@ -159,16 +209,21 @@ pitch with 9.97 um channels, between the west and east regions.
   simulation, macro pin access, channel overflow, hold cells, clock skew and
   insertion delay, flat timing, flow slack and router markers, IR drop of the
   top with each partition's current spread over its area and the top's cells
-  at their workload power, the hand-off constraints, and each level's proof
+  at their workload power (both revisions), the hand-off constraints, and each level's proof
   of equivalence to its RTL (the partition's register by register, the top's
   with registers free).
 - CI runs the layout chain, the two levels' mutant checks and the rest side
-  by side (`make -j 4`), in 54 minutes at f491ebe (111 at 967408d).
+  by side (`make -j 4`), in 54.5 minutes at 1501d63 and 55 at a50bc1d (111 at 967408d).
+- Release 1.0: `make signoff` from a clean clone with an empty build folder
+  rebuilt all four layouts byte for byte and gave the verdicts and figures of
+  the closure runs (S15 to S19, `runs/release_1_0.rst`); the hand-off was
+  rebuilt in the same clone.
 
 ## Open
 
 - Top static IR drop, both revisions: sign-off reads 2.45% VDD, 2.66% VSS against
-  2.25% (S12 and S14; S5, S7 and S9 alike). Its analysis powers each partition as
+  2.25% (S12, S14 and the release runs S16 and S19, the command at version 1.6d;
+  S5, S7 and S9 alike). Its analysis powers each partition as
   one block and draws its 340.9 mA through one node on each of the
   partition's 47 M6 supply pins, on its centre line
   (`runs/ir_stack.rst`), and the widest legal M8 and M9 cannot carry that
@@ -176,15 +231,15 @@ pitch with 9.97 um channels, between the west and east regions.
   (`runs/t6_top_grid_and_balance.rst`). The row `anshan_pcl*:ir` is pending
   as a tool limitation, and the own check `anshan_pcl_ir_spread` stands in:
   0.76% VDD, 0.78% VSS with each partition's current spread over 26 tiles and the
-  top's cells at their power in S12's workload run. Stacked on the
+  top's cells at their power in S12's workload run, and the same on revision 2
+  (`anshan_pcl_r2_ir_spread`, with the power of S13 and S14). Stacked on the
   partition's own drop that gives 1.37% VDD and 1.47% VSS against 3%; with sign-off's
   top figure it would be 3.06% VDD and 3.35% VSS.
 - Revision 2: the top of revision 2 is open on IR drop as revision 1's is
-  (S14, levels passing on S13). The top of revision 2 takes the routed top of revision 1 whole,
+  (S14 and S19, levels passing on S13 and S18). The top of revision 2 takes the routed top of revision 1 whole,
   so its [frozen] table can only compare netlists: the check refuses a start
   DEF equal to the final one, and cannot read revision 1's database (a newer
-  schema than its reader). The IR own check has no power summary of
-  revision 2 yet; it is generated from the top's whole run of revision 2.
+  schema than its reader).
 - The key inputs are the top's tightest paths, with 3.8 to 5.3 ps at both
   ends in sign-off (T11). Clock-gating the two key entries would take their
   enable mux off the port path and widen the window by about 15 ps; it was
@@ -193,8 +248,10 @@ pitch with 9.97 um channels, between the west and east regions.
   the plan's 60 ps on lanes 0, 1 and 4 (`runs/e1_spare_bit_eco.rst`).
 - Mutant survivors: the lane-reset terms, which no port can show
   (`tb/README.rst`, section 5).
-- Release 1.0 (`make signoff` from a clean clone and the release section)
-  follows the whole runs of revision 2.
+- The sign-off command gives each action bank its Liberty power (4.03 mW)
+  plus the 4 mW of the specification's `power.macro_mw`, 8.03 mW in all,
+  where the specification takes 4 mW (`runs/ir_stack.rst`); the top's IR and
+  power figures include that 16 mW.
 
 ## Building
 
@@ -209,7 +266,7 @@ in `tools/README.rst`; `tools/tools.mk` holds their command lines.
 | `make pcl_search_r2` | revision 2 of the partition, the ECO on the routed partition, with its patched RTL and bench, netlist, GDS and views, in `build/pcl_search_r2` |
 | `make anshan_pcl_r2_final` | revision 2 of the top: revision 1's routed top streamed around the revision-2 partition, in `build/anshan_pcl_r2` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone constraints of both levels and both revisions, in `build/handoff` with a manifest |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (outside CI) |
+| `make signoff` | every level and revision to GDS, the four whole sign-off runs one at a time in the order the levels check needs (`SIGNOFF_FLAGS` passes options such as `-j 8`), and the own checks (outside CI, about four hours) |
 | `make ci` | the test command (below) |
 
 A stage is redone only when the content of its inputs changes.
@@ -235,9 +292,10 @@ equivalence fault case.
 make starts the layout chain first, since it sets the run time, and the two
 levels' mutant checks beside it; every layout session keeps four threads,
 so a stage gives the same database as a build by hand. From a clean clone
-with an empty HOME it passed in 54 minutes (3,240 s) at commit f491ebe, on
-this project's 15-core machine while the whole sign-off runs S13 and S14
-shared it; one step at a time it had taken 111 minutes at 967408d.
+with an empty HOME it passed in 55 minutes at commit a50bc1d, on this
+project's 15-core machine while the release's whole sign-off runs S18 and
+S19 shared it (54.5 minutes at 1501d63); one step at a time it had taken 111
+minutes at 967408d.
 
 ### Tools needed
 

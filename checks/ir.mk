@@ -36,7 +36,7 @@ define ir_solve
 	@rm -f $(1)/*.done $(1)/*.errors $(1)/*.voltage.csv
 	python3 checks/ir_spread.py prepare --part-lef $(IR_PART_LEF) --tech-lef $(KIT_TECH_LEF) \
 	    --rc-tcl $(IR_KIT)/setRC.tcl --rules $(IR_KIT)/rcx_patterns.rules --settings $(TOP_FLOW)/settings.tcl \
-	    --bumps $(2) --power $(IR_POWER) --limits $(IR_LIMITS) --tiles $(IR_TILES) 1 --out $(1)
+	    --bumps $(2) --power $(IR_POWER) --tiles $(IR_TILES) 1 --out $(1)
 	@echo "layout: IR drop of VDD and VSS in $(1)"
 	@for net in VDD VSS; do \
 	     { $(TOP_ENV) CORNERS=tt IR_DATABASE=$(IR_TOP_DB) IR_NET=$$net IR_INPUTS=$(1)/inputs.tcl IR_OUT=$(1) \
@@ -85,7 +85,7 @@ IR_POWER_RUN    ?=
 # Usage: $(call ir_summary,TOP_RUN,PART_RUN,PART_LEF,OUT,TARGET)
 define ir_summary
 	python3 checks/ir_spread.py summarize --top-run $(1) --part-run $(2) \
-	    --part-lef $(3) --cell-lef $(KIT_CELL_LEF) --limits $(IR_LIMITS) --run "$(IR_POWER_RUN)" \
+	    --part-lef $(3) --cell-lef $(KIT_CELL_LEF) $(PLATFORM)/lef/fakeram7_2048x39.lef --run "$(IR_POWER_RUN)" \
 	    --target $(5) --out $(4)
 endef
 

@@ -21,6 +21,7 @@ KEY = f"{LEVEL}_ir_spread"
 PARTITION = "pcl_search"
 PARTITIONS = 4
 ACTION_BANKS = 4
+BANK_MASTER = "fakeram7_2048x39"
 SUPPLY_V = 0.7
 NETS = ("VDD", "VSS")
 ROUTING = [f"M{index}" for index in range(1, 10)]
@@ -185,6 +186,7 @@ def read_bumps(path):
 
 def read_power(path):
     partitions = {}
+    banks = {}
     named = []
     squares = []
     with open(path) as handle:
@@ -198,6 +200,8 @@ def read_power(path):
             x1, y1, x2, y2, power_mw = (float(word) for word in words[2:])
             if kind == "partition":
                 partitions[name] = (x1, y1, power_mw)
+            elif kind == "bank":
+                banks[name] = power_mw
             elif kind == "cell":
                 named.append((name, x1, y1, x2, y2, power_mw))
             elif kind == "square":
@@ -206,6 +210,8 @@ def read_power(path):
                 raise InputError(f"{path}: unknown row kind {kind}")
     if len(partitions) != PARTITIONS:
         raise InputError(f"{path}: {len(partitions)} partition rows, expected {PARTITIONS}")
+    if len(banks) != ACTION_BANKS:
+        raise InputError(f"{path}: {len(banks)} bank rows, expected {ACTION_BANKS}")
     if not squares:
         raise InputError(f"{path}: no square rows")
     size = squares[0][2] - squares[0][0]
@@ -216,7 +222,7 @@ def read_power(path):
                 or abs(column - round(column)) > 1e-6 or abs(row - round(row)) > 1e-6):
             raise InputError(f"{path}: square at ({x1}, {y1}) is off the {size} um grid")
         indices.append((round(column), round(row), power_mw))
-    return partitions, named, size, indices
+    return partitions, banks, named, size, indices
 
 
 def power_rows_mw(named, squares):
@@ -240,11 +246,9 @@ def tcl_list(values):
 
 def prepare(arguments):
     size, pins = read_partition(arguments.part_lef)
-    with open(arguments.limits, "rb") as handle:
-        bank_mw = tomllib.load(handle)["power"]["macro_mw"]
     ohms = layer_ohms(arguments.tech_lef, arguments.rc_tcl, arguments.rules)
     bumps = read_bumps(arguments.bumps)
-    partitions, named, square, cells = read_power(arguments.power)
+    partitions, bank_mw, named, square, cells = read_power(arguments.power)
     feed = feed_window(arguments.settings)
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -339,7 +343,7 @@ def solved(folder, net, count):
 def judge(arguments):
     with open(arguments.limits, "rb") as handle:
         limit = float(tomllib.load(handle)["limits"]["ir_drop_pct"])
-    _, named, _, squares = read_power(arguments.power)
+    _, _, named, _, squares = read_power(arguments.power)
     summary_mw = power_rows_mw(named, squares)
     figures = {}
     for net in NETS:
@@ -411,8 +415,6 @@ def summarize(arguments):
     top = signoff_report(arguments.top_run)
     part = signoff_report(arguments.part_run)
     part_mw = float(part["checks"]["power"]["figures"]["power_mw"]["value"])
-    with open(arguments.limits, "rb") as handle:
-        banks = set(tomllib.load(handle)["power"]["macro_mw"])
     part_size, _ = read_partition(arguments.part_lef)
     masters = defread.read_lef(arguments.cell_lef)
     def_path = os.path.join(arguments.top_run, "layout", "final.def")
@@ -424,7 +426,7 @@ def summarize(arguments):
     squares = {}
     named = []
     partitions = {}
-    bank_mw = 0.0
+    banks = []
     rows = 0
     with open(os.path.join(arguments.top_run, "power", "instances.tsv")) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
@@ -438,8 +440,12 @@ def summarize(arguments):
             power_mw = 1000.0 * float(row["total_w"])
             if master == PARTITION:
                 partitions[name] = (component["x"] / units, component["y"] / units)
-            elif master in banks:
-                bank_mw += power_mw
+            elif master == BANK_MASTER:
+                width, height = (round(size * units) for size in masters[master]["size"])
+                if component["orient"] in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+                banks.append((name, *(value / units for value in box), power_mw))
             elif master in masters:
                 width, height = (round(size * units) for size in masters[master]["size"])
                 if component["orient"] in ("E", "W", "FE", "FW"):
@@ -456,6 +462,8 @@ def summarize(arguments):
         raise InputError(f"{len(components) - rows} instances of {def_path} have no power row")
     if len(partitions) != PARTITIONS:
         raise InputError(f"{len(partitions)} {PARTITION} instances in {def_path}, expected {PARTITIONS}")
+    if len(banks) != ACTION_BANKS:
+        raise InputError(f"{len(banks)} {BANK_MASTER} instances in {def_path}, expected {ACTION_BANKS}")
 
     if any(" " in row[0] for row in named):
         raise InputError("a cell name holds a space")
@@ -471,15 +479,17 @@ def summarize(arguments):
                   f"# Partition: {arguments.part_run}, sign-off {part['version']}, {part_mw:.3f} mW each.\n"
                   f"# Top cells {cells_mw:.3f} mW: {len(named)} cells of {NAMED_CELL_UW} uW or more by name "
                   f"({named_mw:.3f} mW), the others summed by cell centre\n"
-                  f"# over squares of {size} um. The action banks ({bank_mw:.2f} mW in the run) are left out, "
-                  f"because the check takes\n"
-                  f"# them at the specification's figure.\n")
-        width = max([10] + [len(row[0]) + 2 for row in named])
+                  f"# over squares of {size} um. The action banks draw their own power in the run "
+                  f"({sum(row[-1] for row in banks):.3f} mW),\n"
+                  f"# the power of their Liberty views on the workload.\n")
+        width = max([10] + [len(row[0]) + 2 for row in named + banks])
         out.write(f"{'kind':11s}{'name':{width}s}{'x1':>10s}{'y1':>10s}{'x2':>10s}{'y2':>10s}{'power_mw':>13s}\n")
         for name in sorted(partitions):
             x, y = partitions[name]
             out.write(f"{'partition':11s}{name:{width}s}{x:10.3f}{y:10.3f}{x + part_size[0]:10.3f}"
                       f"{y + part_size[1]:10.3f}{part_mw:13.6f}\n")
+        for name, x1, y1, x2, y2, power_mw in sorted(banks):
+            out.write(f"{'bank':11s}{name:{width}s}{x1:10.3f}{y1:10.3f}{x2:10.3f}{y2:10.3f}{power_mw:13.6f}\n")
         for name, x1, y1, x2, y2, power_mw in sorted(named):
             out.write(f"{'cell':11s}{name:{width}s}{x1:10.3f}{y1:10.3f}{x2:10.3f}{y2:10.3f}{power_mw:13.6f}\n")
         for (column, row), power_mw in sorted(squares.items(), key=lambda item: (item[0][1], item[0][0])):
@@ -509,7 +519,6 @@ def main():
     step.add_argument("--settings", required=True)
     step.add_argument("--bumps", required=True)
     step.add_argument("--power", required=True)
-    step.add_argument("--limits", required=True)
     step.add_argument("--tiles", type=int, nargs="+", required=True)
     step.add_argument("--out", required=True)
 
@@ -531,8 +540,7 @@ def main():
     step.add_argument("--top-run", required=True)
     step.add_argument("--part-run", required=True)
     step.add_argument("--part-lef", required=True)
-    step.add_argument("--cell-lef", nargs="+", required=True)
-    step.add_argument("--limits", required=True)
+    step.add_argument("--cell-lef", nargs="+", required=True, help="the standard cells' and the action bank's LEF")
     step.add_argument("--run", required=True)
     step.add_argument("--target", default="ir-power-summary", help="the make target named in the header")
     step.add_argument("--out", required=True)

@@ -82,13 +82,21 @@ if {[llength $partition_sites] != 4} {
 # -----------------------------------------------------------------------------
 # Action banks
 # -----------------------------------------------------------------------------
+# Each bank draws its own power in the sign-off run, matched by name.
 set banks 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $ir_bank_mw $master]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $ir_bank_mw $master] / 1000.0}]
-        incr banks
+    if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] eq $ir_partition} {
+        continue
     }
+    set plain [string map {\\ {}} [$inst getName]]
+    if {![dict exists $ir_bank_mw $plain]} {
+        error "[$inst getName] ([[$inst getMaster] getName]) has no row in the power summary"
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $ir_bank_mw $plain] / 1000.0}]
+    incr banks
+}
+if {$banks != [dict size $ir_bank_mw]} {
+    error "the power summary has [dict size $ir_bank_mw] bank rows, the database $banks banks"
 }
 
 # -----------------------------------------------------------------------------

@@ -102,6 +102,13 @@ def main():
         item(False, str(error))
         return 1
 
+    # Every view, the levels alone included, is timed on the flow's own
+    # extraction of the final layouts; sign-off extracts its own parasitics,
+    # so a level's figure here can differ from its sign-off run by a few ps.
+    sources = sorted({report["parasitics"] for report in flat.values()})
+    print(f"{'NOTE':8s}{KEY:40s}parasitics of every view, levels alone included: the flow's own extraction "
+          f"({'; '.join(sources)}), not sign-off's; a level's slack here is not its sign-off slack")
+
     estimates = set()
     for scene, report in sorted(flat.items()):
         label = " ".join(scene)
@@ -113,7 +120,7 @@ def main():
                     item(False, f"{label}: no {view} report to compare with")
                     continue
                 level_wns = own[view][scene][f"{check}_wns"]
-                detail += f"; {view} {level_wns:+.1f}, flat minus {view} {wns - level_wns:+.1f}"
+                detail += f"; {view} alone {level_wns:+.1f}, flat minus {view} {wns - level_wns:+.1f}"
             if wns < 0:
                 slack, start, end = report["paths"][f"{check}_path"][0]
                 detail += f"; worst {start} -> {end}"

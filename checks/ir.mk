@@ -94,3 +94,21 @@ ir-power-summary:
 
 ir-power-summary-r2:
 	$(call ir_summary,$(SIGNOFF_OUT)/$(TOP)-r2,$(SIGNOFF_OUT)/$(PART)-r2,$(R2_ABSTRACT)/$(PART).lef,$(IR_POWER_R2),$@)
+
+# -----------------------------------------------------------------------------
+# Memory power
+# -----------------------------------------------------------------------------
+# Rewrites the specification's table of memory power (doc/macro_power.inc)
+# from the four whole sign-off runs in the command's own folders. The runs'
+# names go in the table, e.g. MACRO_POWER_RUNS="S20 S21 S22 S23" for the
+# partition and the top of revision 1, then of revision 2.
+MACRO_POWER_RUNS ?=
+MACRO_POWER_DIRS  = $(SIGNOFF_OUT)/$(PART) $(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(PART)-r2 $(SIGNOFF_OUT)/$(TOP)-r2
+MACRO_POWER_LEVELS = $(PART) $(TOP) $(PART)-r2 $(TOP)-r2
+
+.PHONY: macro-power-summary
+macro-power-summary:
+	@test $(words $(MACRO_POWER_RUNS)) -eq 4 || { echo "MACRO_POWER_RUNS must name the four runs"; exit 1; }
+	python3 checks/macro_power.py \
+	    $(foreach index,1 2 3 4,--run $(word $(index),$(MACRO_POWER_LEVELS)) $(word $(index),$(MACRO_POWER_RUNS)) \
+	        $(word $(index),$(MACRO_POWER_DIRS))) --target $@ --out doc/macro_power.inc

@@ -132,6 +132,11 @@ handoff: $(HANDOFF_FILES)
 	   if [ -z "$$(git status --porcelain)" ]; then echo "tree   clean"; \
 	   else echo "tree   with uncommitted changes"; fi; \
 	   echo; \
+	   echo "# Workload power of each level's last recorded whole sign-off run (runs/signoff.csv);"; \
+	   echo "# the IR drop of each level by rail is in the integration notes, section 7."; \
+	   grep -q ',power_mw,' runs/signoff.csv || { echo "handoff: no power in runs/signoff.csv" >&2; exit 1; }; \
+	   grep ',power_mw,' runs/signoff.csv | awk -F, '{ printf "power  %-14s %s mW\n", $$1, $$3 }'; \
+	   echo; \
 	   cd $(HANDOFF) && find . -type f | sed 's|^\./||' | sort | xargs sha256sum; } > $(BUILD)/handoff_manifest.txt
 	@mv $(BUILD)/handoff_manifest.txt $(HANDOFF)/manifest.txt
 	@echo "handoff: $(words $(HANDOFF_LEVELS)) folders and manifest.txt in $(HANDOFF)"

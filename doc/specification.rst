@@ -41,10 +41,12 @@ Actions       fakeram7_2048x39  4 at the top       rule number bits 12:11 select
 
 At LANES = 8 a partition contains 32 macros and the design 132. The first
 estimate was 66,000 instances per partition and 30,000 at the top, about
-290,000 in all. At LANES = 8, the largest accepted setting, synthesis gives
-33,694 cells per partition and 25,913 at the top, and 43,274 and 29,926 after
-placement, the clock tree and repair, so the design holds about 203,000
-placed cells. Nothing was added or cut to reach a size. The planned cell
+290,000 in all. At LANES = 8, the largest accepted setting, the first
+synthesis gave 33,694 cells per partition and 25,913 at the top; the
+synthesis that sign-off judges gives 33,673 and 27,505 (whole runs S20 and
+S21). The final layouts hold 44,037 standard cells per partition and 34,563
+at the top, fillers, taps and decaps aside, so the design holds about
+211,000 placed cells. Nothing was added or cut to reach a size. The planned cell
 counts of the limits are twice the first synthesis, 68,000 per partition and
 52,000 at the top, and the outlines frozen at RTL freeze are limits too: at
 most 73,150 um² for the partition (286.524 x 255.15 um) and 378,300 um² for

@@ -129,14 +129,19 @@ whole sign-off runs.
 
 ### Size
 
-At LANES = 8, the largest accepted setting, synthesis gives 33,694 cells per
-partition (43,274 after placement, the tree and repair) and 25,913 at the top
-(29,926 placed), about 203,000 placed cells in all against the first estimate
-of 290,000 (66,000 a partition and 30,000 at the top). Nothing was added or
-cut to reach a size. The specification's limits take twice the first
-synthesis as the planned cells (68,000 and 52,000), and hold the outlines
-frozen at RTL freeze as goals: at most 73,150 um² for the partition
-(286.524 x 255.15 um) and 378,300 um² for the top (1,376.08 x 274.86 um).
+At LANES = 8, the largest accepted setting, the sign-off command's size
+check reads 33,673 synthesized cells per partition and 27,505 at the top
+(S20 and S21, as in S15 and S16); the first synthesis gave 33,694 and
+25,913 (runs P1 and T1). The final layouts hold 44,037 standard cells per
+partition and 34,563 at the top, not counting fillers, taps and decaps
+(layouts P10 and T11, counted in the final DEF that S20 and S21 judged),
+about 211,000 in all, against the first estimate of 290,000 (66,000 a
+partition and 30,000 at the top); at placement in P2 and T2 they were
+43,274 and 29,926. Nothing was added or cut to reach a size. The
+specification's limits take twice the first synthesis as the planned cells
+(68,000 and 52,000), and hold the outlines frozen at RTL freeze as goals: at
+most 73,150 um² for the partition (286.524 x 255.15 um) and 378,300 um² for
+the top (1,376.08 x 274.86 um).
 
 ## RTL freeze
 

@@ -145,28 +145,33 @@ The block is fed from flip-chip bumps at a 50 um pitch for each rail over its
 whole area. Its supply pins are the M9 straps under the bumps, and
 ``signoff/anshan_pcl.bumps.toml`` lists the feed point of every bump that its
 IR analysis assumes, so the top's share of the IR-drop limit holds only with
-every bump present. On the workload a partition takes 238.6 mW (run S11) and
-the whole block 999.1 mW (S12).
+every bump present. On the workload a partition takes 142.6 mW (run S20) and
+the whole block 599.1 mW (S21), each memory at the power of its Liberty view
+on the workload (specification, section 13.9): about 4.03 mW per bank, 129.0
+mW of each partition's power and 16.1 mW of the top's.
 
-The drop per rail, stacked across the levels, is shown below (partition:
-S11; top: S12 on T11, and the own check with the partitions' current spread
-and the top's cells at their power in S12's workload run).
+The drop per rail, stacked across the levels, is shown below, from the
+sign-off runs of both levels (partition S20, top S21 on T11) and from the
+partition's run with the top's own check, which spreads each partition's
+current over its area and takes the top's cells and banks at their power in
+S21's workload run.
 
-======  ==========  ==================  =====  ==================  =====  =====
-Rail    Partition   Top, own check      Sum    Top, sign-off       Sum    Limit
-======  ==========  ==================  =====  ==================  =====  =====
-VDD     0.61%       0.76%               1.37%  2.45%               3.06%  3%
-VSS     0.69%       0.78%               1.47%  2.66%               3.35%  3%
-======  ==========  ==================  =====  ==================  =====  =====
+======  ==========  ==================  ======  ==================  =====  =====
+Rail    Partition   Top, sign-off       Sum     Top, own check      Sum    Limit
+======  ==========  ==================  ======  ==================  =====  =====
+VDD     0.609%      1.465%              2.075%  0.76%               1.37%  3%
+VSS     0.689%      1.590%              2.280%  0.78%               1.47%  3%
+======  ==========  ==================  ======  ==================  =====  =====
 
-Revision 2 reads the same: the own check with revision 2's partition LEF and
-the power of its whole runs (partition S13, 238.6 mW; top S14) gives 0.76%
-VDD and 0.78% VSS, and sign-off's top figure is that of revision 1.
+Revision 2 reads the same: its partition takes 142.6 mW (S22) and drops
+0.609% and 0.689%, its top 599.1 mW with 1.465% and 1.590% (S23), and the
+own check with revision 2's partition LEF and the power of S22 and S23
+gives 0.76% VDD and 0.78% VSS.
 
-Sign-off's analysis draws each partition's current through one node on each
-of its M6 supply pins, on its centre line, which the own check does not. The
-top's figure with sign-off's load model is over its 2.25% share and stays
-open (section 10).
+Each sum adds two worst points that lie in different places, so it is an
+upper bound. Sign-off's analysis of the top draws each partition's current
+through one node on each of its M6 supply pins, on its centre line, so its
+top figure is the higher of the two; it is within the top's 2.25% share.
 
 8 Hand-off views
 ================
@@ -191,8 +196,10 @@ File                         Contents
 ===========================  ====================================================
 
 ``manifest.txt`` lists every file with its SHA-256 checksum, together with
-the commit that the views were collected at and whether the tree had
-uncommitted changes.
+the commit that the views were collected at, whether the tree had
+uncommitted changes, and each level's workload power from its last recorded
+whole sign-off run (``runs/signoff.csv``: 142.6 mW a partition and 599.1 mW
+the block at revision 1, from S20 to S23); the drop by rail is in section 7.
 
 The top's LEF and timing models are written as the partition's are, from the
 final stage, with one corner loaded in each session and from the constraints
@@ -230,15 +237,15 @@ depend on them are estimates.
 
 The views of each level are built by the targets below.
 
-=========================  ==================================================
-Target                     Result
-=========================  ==================================================
-``make pcl_search``        revision 1 partition with its views
-``make anshan_pcl_final``  revision 1 top
-``make pcl_search_r2``     revision 2 partition, ECO on the routed partition
+============================  ==================================================
+Target                        Result
+============================  ==================================================
+``make pcl_search``           revision 1 partition with its views
+``make anshan_pcl_final``     revision 1 top
+``make pcl_search_r2``        revision 2 partition, ECO on the routed partition
 ``make anshan_pcl_r2_final``  revision 2 top
-``make handoff``           all four folders and the manifest
-=========================  ==================================================
+``make handoff``              all four folders and the manifest
+============================  ==================================================
 
 10 Sign-off status
 ==================
@@ -249,17 +256,16 @@ same table with its commits.
 ==============  ==========  ======================  ==========================================
 Level           Revision    Whole sign-off runs     Verdict
 ==============  ==========  ======================  ==========================================
-pcl_search      1           S11; release S15        SIGNOFF PASS
-anshan_pcl      1           S12; release S16 (T11)  SIGNOFF OPEN on static IR drop alone
-pcl_search      2           S13; release S18        SIGNOFF PASS
-anshan_pcl      2           S14; release S19 (T11)  SIGNOFF OPEN on static IR drop alone
+pcl_search      1           S20                     SIGNOFF PASS
+anshan_pcl      1           S21 (T11)               SIGNOFF PASS
+pcl_search      2           S22                     SIGNOFF PASS
+anshan_pcl      2           S23 (T11)               SIGNOFF PASS
 ==============  ==========  ======================  ==========================================
 
-The release runs S15, S16, S18 and S19 come from ``make signoff`` in a clean
-clone with an empty build folder (see the README, section Release 1.0); they rebuilt the layouts
-that S11 to S14 judged, byte for byte, and gave the same figures.
-
-The top is not signed off at either revision. Its static IR drop is open
-because sign-off's analysis draws each partition's current through one node
-on each M6 supply pin, which no widening of the top's M8 and M9 can carry
-within 2.25%; the own check in section 7 stands in for it.
+S20 to S23 ran on the specification's corrected limits, with each memory at
+its Liberty power (section 7), from one ``make`` run in a clean clone with
+an empty build folder; the layouts are byte for byte those of release 1.0,
+whose runs S15 to S19 were made on the earlier limits and left the top open
+on static IR drop. Release 1.1, the run of ``make signoff`` with
+``--release`` on which the block counts as signed off, has not been made
+yet.

@@ -837,18 +837,18 @@ The ECO adds the cells below to each lane and moves no existing cell. The
 flops of the field word hold their complement on QN, so the term is built
 from QN.
 
-=============  ============  ==================================================
-Cell           Type          Function
-=============  ============  ==================================================
-spare flop     SDFHx1        bank 2 ``rd_out[127]``, beside the bit-126 flop, on
-                             its clock leaf and scan enable
-spare_bits     NOR3x1        spare and protocol bits 2 and 1
-protocol_clear AND5x1        protocol-any and protocol bits 7 to 4 clear
-tcp_spare      AND4x1        the two above with protocol bits 3 and 0 clear
-spare_match    NAND3x1       not (tcp_spare with ACK and RST clear)
-match          AND2x2        the lane's field match and spare_match, into the
-                             ``fields_ok`` register
-=============  ============  ==================================================
+===============  ============  ==================================================
+Cell             Type          Function
+===============  ============  ==================================================
+spare flop       SDFHx1        bank 2 ``rd_out[127]``, beside the bit-126 flop, on
+                               its clock leaf and scan enable
+spare_bits       NOR3x1        spare and protocol bits 2 and 1
+protocol_clear   AND5x1        protocol-any and protocol bits 7 to 4 clear
+tcp_spare        AND4x1        the two above with protocol bits 3 and 0 clear
+spare_match      NAND3x1       not (tcp_spare with ACK and RST clear)
+match            AND2x2        the lane's field match and spare_match, into the
+                               ``fields_ok`` register
+===============  ============  ==================================================
 
 Each spare flop joins a different scan chain, between the two chain flops
 where it adds the least wire, and one flop of chain 8 moves to chain 0 by
@@ -1040,7 +1040,8 @@ cycles with the slave's own cycles.
 13.9 IR split
 -------------
 
-The macro power used for IR analysis is shown below.
+The requirements take the memories at the power shown below for IR
+analysis.
 
 ==================  ========  ===============  ===============
 Macro               Power     Per partition    Block
@@ -1061,29 +1062,49 @@ tenths of a percent. The 3% is therefore split as 0.75% in the partition and
 testbench's workload run, so both figures are estimates until the first IR
 runs.
 
-Measured, a partition takes 238.6 mW, about 3.2 W/mm², and its own grid drops
-0.61% on VDD and 0.69% on VSS from its M6 pins. The sign-off analysis of the
-top powers each partition as one block and draws its 340.9 mA through one
-node on each of its 47 M6 supply pins, on the partition's centre line, so
-the top's M8 must carry that current sideways to the nearest bump column.
-With M8 and M9 as wide as the layers allow, that model drops 2.45% on VDD and
-2.66% on VSS at the top. The project's own check draws each partition's
-current over its area, as a partition draws it, and takes the top's cells at
-their power in the sign-off power run on the workload. It reads 0.76% and
-0.78% at the top. The stacked figures are shown below (partition: run S11;
-top: run S12 on layout T11).
+Analysis condition. Every IR figure of this specification, those of the
+sign-off runs and those of the project's own check, takes each memory at the
+power of its own Liberty view on the workload: the sign-off power run
+(bench run ``+test=workload``, mode func, corner TT), with nothing added to
+any memory. The figures above are the least that a bank may be taken at. The
+table below gives, for each memory type, the power of the banks in the
+power runs of the four whole sign-off runs. A bank below its figure above
+would be a miss, listed here; there is none. Each bank draws about 4.03 mW,
+so the 256x128 and 2048x39 banks stand at or above their figures, and the
+128x64 banks at well above theirs.
 
-======  =========  =====================  =====  ===================  =====  =====
-Rail    Partition  Top, own check         Sum    Top, sign-off        Sum    Limit
-======  =========  =====================  =====  ===================  =====  =====
-VDD     0.61%      0.76%                  1.37%  2.45%                3.06%  3%
-VSS     0.69%      0.78%                  1.47%  2.66%                3.35%  3%
-======  =========  =====================  =====  ===================  =====  =====
+.. include:: macro_power.inc
 
-With the own check the two levels together stay within 3%. With sign-off's
-load model they do not, and the top's share stays open as a limit of that
-model. Both sums add worst points that lie in different places, so they are
-upper bounds.
+Measured on this condition, a partition takes 142.6 mW (run S20), of which
+129.0 mW is its 32 banks, about 1.9 W/mm², and its own grid drops 0.61% on
+VDD and 0.69% on VSS from its M6 pins; the worst points are clock leaf
+buffers, whose drop is mostly their own current, so the memories' power
+barely moves it. The whole block takes 599.1 mW (S21). The
+sign-off analysis of the top powers each partition as one block and draws
+its current (203.8 mA) through one node on each of its 47 M6 supply pins,
+on the partition's centre line, so the top's M8 carries it sideways to the
+nearest bump column. With M8 and M9 as wide as the layers allow, that model
+drops 1.47% on VDD and 1.59% on VSS at the top (S21), within 2.25%. The
+project's own check draws each partition's current over its area, as a
+partition draws it, and takes the top's cells and banks at their power in
+the sign-off power run on the workload. It reads 0.76% and 0.78% at the
+top. The stacked figures are shown below, from sign-off at both levels and
+from the partition's sign-off figure with the top's own check (partition:
+run S20; top: run S21 and the own check on layout T11). Revision 2 gives
+the same figures (S22, S23).
+
+======  =========  =============  ======  ==============  ======  =====
+Rail    Partition  Top, sign-off  Sum     Top, own check  Sum     Limit
+======  =========  =============  ======  ==============  ======  =====
+VDD     0.609%     1.465%         2.075%  0.76%           1.37%   3%
+VSS     0.689%     1.590%         2.280%  0.78%           1.47%   3%
+======  =========  =============  ======  ==============  ======  =====
+
+Both sums are within 3% on both rails. Both add worst points that lie in
+different places, so they are upper bounds. Before this condition, the
+sign-off runs added the requirements' figures on top of each memory's
+Liberty power (S11 to S19): a partition then took 238.6 mW and the top's
+sign-off drop read 2.45% on VDD and 2.66% on VSS.
 
 13.10 Hold repair
 -----------------

@@ -75,7 +75,10 @@ Records:
 * ``ir_stack.rst``: the top's IR drop, the sign-off analysis's partition
   load, the own check's cell power and the drop stacked across the levels.
 * ``release_1_0.rst``: ``make signoff`` from a clean clone with an empty
-  build folder for release 1.0 (runs S15 to S18).
+  build folder for release 1.0 (runs S15 to S19).
+* ``s20_memory_power.rst``: memory power at the Liberty views alone, whole
+  runs S20 to S23 with ``--record``, IR drop before and after, and the
+  stacked drop.
 
 The function checks of the sign-off command were run as shown below.
 
@@ -142,4 +145,15 @@ S18    a50bc1d  pcl_search  E1      SIGNOFF PASS (revision 2): 30 passed; the fi
 S19    a50bc1d  anshan_pcl  T11+E1  SIGNOFF OPEN (revision 2): 30 passed; open: ir
                                     (2.66%, tool); the figures of S14, levels on S18,
                                     release run of make signoff
+S20    ac26bfe  pcl_search  P10     SIGNOFF PASS: 28 passed; limits without
+                                    power.macro_mw: 142.6 mW, IR 0.609% / 0.689%; other
+                                    figures those of S15; --record
+S21    ac26bfe  anshan_pcl  T11     SIGNOFF PASS: 29 passed; 599.1 mW, IR 1.465% VDD /
+                                    1.590% VSS against 2.25%; other figures those of
+                                    S16; --record
+S22    ac26bfe  pcl_search  E1      SIGNOFF PASS (revision 2): 29 passed; 142.6 mW;
+                                    other figures those of S18; --record
+S23    ac26bfe  anshan_pcl  T11+E1  SIGNOFF PASS (revision 2): 30 passed; 599.1 mW, IR
+                                    1.465% / 1.590%; levels on S22; other figures
+                                    those of S19; --record
 =====  =======  ==========  ======  ====================================================

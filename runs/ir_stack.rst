@@ -12,6 +12,12 @@ partition's drop of run S6 (layout P10) to the top's. The own check
 ``anshan_pcl_ir_spread`` now takes the top's cell power from the sign-off
 power run on the workload instead of an estimate.
 
+Every figure of this record was read on the limits of release 1.0, which
+added the specification's memory power to each memory's Liberty power. On
+the corrected limits (record ``s20_memory_power.rst``) a partition takes
+142.6 mW, and sign-off's top drop reads 1.465% on VDD and 1.590% on VSS, at
+the same centre-line nodes, within 2.25%.
+
 1 Partition load in the sign-off analysis
 =========================================
 

@@ -12,7 +12,7 @@ anshan_pcl,exceptions,14
 anshan_pcl,hold_slack_ns,0.002931
 anshan_pcl,max_delays_ns,4.94
 anshan_pcl,period_ns,0.69
-anshan_pcl,power_mw,999.113
+anshan_pcl,power_mw,599.113
 anshan_pcl,setup_slack_ns,0.005316
 anshan_pcl,synth_cells,27505
 anshan_pcl,timed_endpoints,65304
@@ -30,7 +30,7 @@ anshan_pcl-r2,exceptions,14
 anshan_pcl-r2,hold_slack_ns,0.002931
 anshan_pcl-r2,max_delays_ns,4.94
 anshan_pcl-r2,period_ns,0.69
-anshan_pcl-r2,power_mw,999.13
+anshan_pcl-r2,power_mw,599.13
 anshan_pcl-r2,setup_slack_ns,0.005316
 anshan_pcl-r2,synth_cells,27505
 anshan_pcl-r2,timed_endpoints,65304
@@ -47,7 +47,7 @@ pcl_search,excepted_endpoints,7200
 pcl_search,exceptions,5
 pcl_search,hold_slack_ns,0.001275
 pcl_search,period_ns,0.69
-pcl_search,power_mw,238.631
+pcl_search,power_mw,142.631
 pcl_search,setup_slack_ns,0.00588
 pcl_search,synth_cells,33673
 pcl_search,timed_endpoints,62478
@@ -65,7 +65,7 @@ pcl_search-r2,excepted_endpoints,7200
 pcl_search-r2,exceptions,5
 pcl_search-r2,hold_slack_ns,0.001273
 pcl_search-r2,period_ns,0.69
-pcl_search-r2,power_mw,238.635
+pcl_search-r2,power_mw,142.635
 pcl_search-r2,setup_slack_ns,0.007313
 pcl_search-r2,synth_cells,33752
 pcl_search-r2,timed_endpoints,62510

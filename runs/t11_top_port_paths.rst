@@ -107,25 +107,25 @@ The worst hold at FF in T11 is an SRAM address pin of the east end
 The five worst key input paths of each kind, from sign-off's timing report,
 are these.
 
-=================================  =========  =================================  =========
-T10 (S7), setup at SS              Slack      T11, setup at SS                   Slack
-=================================  =========  =================================  =========
-key_data[36] to entry_key[0][36]   +7.2 ps    key_data[114] to entry_key[0][114] +5.3 ps
-key_data[36] to entry_key[1][36]   +7.8 ps    key_data[114] to entry_key[1][114] +6.4 ps
-key_tag[8] to entry_tag[0][8]      +7.9 ps    key_data[120] to entry_key[0][120] +7.1 ps
-key_data[294] to entry_key[1][294] +9.6 ps    key_data[122] to entry_key[1][122] +7.1 ps
-key_data[294] to entry_key[0][294] +10.1 ps   key_data[77] to entry_key[0][77]   +7.1 ps
-=================================  =========  =================================  =========
+====================================  =========  ====================================  =========
+T10 (S7), setup at SS                 Slack      T11, setup at SS                      Slack
+====================================  =========  ====================================  =========
+key_data[36] to entry_key[0][36]      +7.2 ps    key_data[114] to entry_key[0][114]    +5.3 ps
+key_data[36] to entry_key[1][36]      +7.8 ps    key_data[114] to entry_key[1][114]    +6.4 ps
+key_tag[8] to entry_tag[0][8]         +7.9 ps    key_data[120] to entry_key[0][120]    +7.1 ps
+key_data[294] to entry_key[1][294]    +9.6 ps    key_data[122] to entry_key[1][122]    +7.1 ps
+key_data[294] to entry_key[0][294]    +10.1 ps   key_data[77] to entry_key[0][77]      +7.1 ps
+====================================  =========  ====================================  =========
 
-=================================  =========  =================================  =========
-T10 (S7), hold at FF               Slack      T11, hold at FF                    Slack
-=================================  =========  =================================  =========
-key_data[40] to entry_key[0][40]   +0.0 ps    key_data[224] to entry_key[0][224] +3.8 ps
-key_data[30] to entry_key[1][30]   +1.1 ps    key_data[221] to entry_key[0][221] +3.9 ps
-key_data[30] to entry_key[0][30]   +1.6 ps    key_data[223] to entry_key[1][223] +4.5 ps
-key_valid to count[1]              +1.7 ps    key_data[223] to entry_key[0][223] +4.6 ps
-key_data[40] to entry_key[1][40]   +2.5 ps    key_data[119] to entry_key[1][119] +4.7 ps
-=================================  =========  =================================  =========
+====================================  =========  ====================================  =========
+T10 (S7), hold at FF                  Slack      T11, hold at FF                       Slack
+====================================  =========  ====================================  =========
+key_data[40] to entry_key[0][40]      +0.0 ps    key_data[224] to entry_key[0][224]    +3.8 ps
+key_data[30] to entry_key[1][30]      +1.1 ps    key_data[221] to entry_key[0][221]    +3.9 ps
+key_data[30] to entry_key[0][30]      +1.6 ps    key_data[223] to entry_key[1][223]    +4.5 ps
+key_valid to count[1]                 +1.7 ps    key_data[223] to entry_key[0][223]    +4.6 ps
+key_data[40] to entry_key[1][40]      +2.5 ps    key_data[119] to entry_key[1][119]    +4.7 ps
+====================================  =========  ====================================  =========
 
 Sign-off's timing report lists no output port as an end. The outputs were
 therefore timed in a session of the layout tool with sign-off's own
@@ -133,25 +133,25 @@ parasitics of each run and the project's constraints, one corner at a time.
 That session differs from sign-off's timing by up to 4 ps on the input
 paths, so these figures are close to sign-off's but not its own.
 
-=================================  =========  =================================  =========
-T10, setup at SS                   Slack      T11, setup at SS                   Slack
-=================================  =========  =================================  =========
-res_rule[10]                       +26.4 ps   res_tag[8]                         +24.6 ps
-res_rule[9]                        +32.9 ps   res_tag[4]                         +31.0 ps
-res_valid                          +33.9 ps   res_action[36]                     +32.0 ps
-res_rule[8]                        +37.4 ps   res_action[32]                     +32.6 ps
-res_action[22]                     +38.0 ps   res_action[1]                      +32.7 ps
-=================================  =========  =================================  =========
+====================================  =========  ====================================  =========
+T10, setup at SS                      Slack      T11, setup at SS                      Slack
+====================================  =========  ====================================  =========
+res_rule[10]                          +26.4 ps   res_tag[8]                            +24.6 ps
+res_rule[9]                           +32.9 ps   res_tag[4]                            +31.0 ps
+res_valid                             +33.9 ps   res_action[36]                        +32.0 ps
+res_rule[8]                           +37.4 ps   res_action[32]                        +32.6 ps
+res_action[22]                        +38.0 ps   res_action[1]                         +32.7 ps
+====================================  =========  ====================================  =========
 
-=================================  =========  =================================  =========
-T10, hold at FF                    Slack      T11, hold at FF                    Slack
-=================================  =========  =================================  =========
-res_tag[4]                         +5.9 ps    res_rule[7]                        +13.8 ps
-res_action[14]                     +7.1 ps    res_tag[3]                         +14.5 ps
-res_action[15]                     +7.3 ps    res_rule[8]                        +14.7 ps
-res_tag[11]                        +7.7 ps    res_action[16]                     +14.9 ps
-res_tag[13]                        +7.9 ps    res_rule[12]                       +15.6 ps
-=================================  =========  =================================  =========
+====================================  =========  ====================================  =========
+T10, hold at FF                       Slack      T11, hold at FF                       Slack
+====================================  =========  ====================================  =========
+res_tag[4]                            +5.9 ps    res_rule[7]                           +13.8 ps
+res_action[14]                        +7.1 ps    res_tag[3]                            +14.5 ps
+res_action[15]                        +7.3 ps    res_rule[8]                           +14.7 ps
+res_tag[11]                           +7.7 ps    res_action[16]                        +14.9 ps
+res_tag[13]                           +7.9 ps    res_rule[12]                          +15.6 ps
+====================================  =========  ====================================  =========
 
 The outputs gained 8 ps of hold for 2 ps of setup at the worst, and now
 hold at least 13.8 ps either way. The key inputs have both ends between 3.8

@@ -21,30 +21,33 @@ with its action banks) and both routed layouts.
 
 ## Status
 
-Each level and revision has been judged by whole runs of the sign-off
-command: the closure runs S11 to S14, and the release runs S15 to S19 of
-`make signoff` from a clean clone with an empty build folder, which rebuilt
-the same layouts byte for byte and gave the same verdicts and figures, but
-for revision 2's partition mutants: 30 of 30 in S18, where S13 had judged a
-stale patched bench and read 28 of 30 (`runs/release_1_0.rst`; S17 failed on
-a missing make prerequisite, fixed in a50bc1d, and S18 repeated it).
+The specification's limits were corrected after release 1.0: each memory is
+now taken at the power of its own Liberty view on the workload, where the
+limits of 1.0 added the specification's IR figures on top of it
+(specification, section 13.9; `runs/s20_memory_power.rst`). On the corrected
+limits every level and revision was judged again by a whole run of the
+sign-off command, S20 to S23, all four from one `make` run at commit ac26bfe
+in a clean clone with an empty build folder, with `--record`
+(`runs/signoff.csv`). The layouts are byte for byte those of release 1.0.
 
-| Level | Revision | Layout | Closure run, commit | Release run, commit | Verdict |
+| Level | Revision | Layout | Whole run, commit | Verdict | Release 1.0 run (old limits) |
 |---|---|---|---|---|---|
-| `pcl_search` | 1 | P10 | S11, 3dadb98 | S15, 1501d63 | SIGNOFF PASS |
-| `anshan_pcl` | 1 | T11 | S12, d720179 | S16, 1501d63 | SIGNOFF OPEN: 29 passed, open: ir (tool row) |
-| `pcl_search` | 2 | E1 | S13, 13e8920 | S18, a50bc1d | SIGNOFF PASS |
-| `anshan_pcl` | 2 | T11 with E1 | S14, f491ebe | S19, a50bc1d | SIGNOFF OPEN: 30 passed, open: ir (tool row) |
+| `pcl_search` | 1 | P10 | S20, ac26bfe | SIGNOFF PASS, 28 passed | S15: SIGNOFF PASS |
+| `anshan_pcl` | 1 | T11 | S21, ac26bfe | SIGNOFF PASS, 29 passed | S16: SIGNOFF OPEN on ir |
+| `pcl_search` | 2 | E1 | S22, ac26bfe | SIGNOFF PASS, 29 passed | S18: SIGNOFF PASS |
+| `anshan_pcl` | 2 | T11 with E1 | S23, ac26bfe | SIGNOFF PASS, 30 passed | S19: SIGNOFF OPEN on ir |
 
-The search partition is signed off at both revisions. The top is not signed
-off at either revision: its whole runs give SIGNOFF OPEN, with every check
-passing but static IR drop, which stands in `signoff/pending` as a limit of
-the sign-off tool's load model, with the project's own check in its place
-(see Open). The top of revision 2 gives the same figures as revision 1's.
+Every level and revision gave SIGNOFF PASS in its own whole run. The design
+counts as signed off only when every level and revision gives SIGNOFF PASS
+in one run of `make signoff` from a clean clone with an empty build folder,
+with `--release`: that is release 1.1, which has not been run yet (see
+Open). Release 1.0 below is the release on the old limits, with the top
+open on IR drop.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its design, flow,
+Release 1.0 (commit 1ff0b4e) was judged on the limits before the memory-power
+correction. Release 1.0 is the commit that added this section. Its design, flow,
 constraints and checks are those of commit a50bc1d. `make signoff` ran from
 a clean clone with an empty build folder at 1501d63 (`runs/release_1_0.rst`):
 it built every level and revision, passed every own check, and gave S15 and
@@ -67,11 +70,12 @@ current spread at both revisions (0.76% VDD, 0.78% VSS), clock skew and
 insertion, macro pin access, channel overflow, hold cells, scan shift,
 four-state reset and each level's equivalence to its RTL.
 
-What stays open at the release is listed under Open: the top's static IR
-drop under the sign-off tool's load model (both revisions), the key inputs'
-narrow window, revision 1's lane match slack against the plan, the
-lane-reset mutant survivors, and the action banks' power as the sign-off
-command counts it.
+What stayed open at release 1.0: the top's static IR drop under the
+sign-off tool's load model (both revisions; closed by S21 and S23 on the
+corrected limits), the key inputs' narrow window, revision 1's lane match
+slack against the plan, the lane-reset mutant survivors, and the action
+banks' power as the sign-off command counted it (gone with the corrected
+limits).
 
 The hand-off views are rebuilt from a clean checkout by these targets:
 
@@ -91,27 +95,28 @@ off.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 690 ps at SS, setup, partition | +5.9 ps (sign-off, every mode and corner) | S11 on P10, 3dadb98 |
-| Hold at FF, partition | +1.3 ps (sign-off) | S11 on P10, 3dadb98 |
-| Core clock 690 ps at SS, top | +5.3 ps (sign-off, every mode and corner) | S12 on T11, d720179 |
-| Hold at FF, top | +2.9 ps (SRAM address pin; key inputs +3.8 ps) (sign-off) | S12 on T11, d720179 |
-| Fabric clock 1250 ps, AHB 600 ps each way | met at the top (sign-off) | S12 on T11, d720179 |
-| Port registers within 5% of the period of the mean clock arrival, top | 21.4 ps from the mean at worst (sign-off, limit 34.5 ps) | S12 on T11, d720179 |
+| Core clock 690 ps at SS, setup, partition | +5.9 ps (sign-off, every mode and corner); revision 2 +7.3 ps | S20 and S22 on P10 and E1, ac26bfe |
+| Hold at FF, partition | +1.3 ps (sign-off), both revisions | S20 and S22, ac26bfe |
+| Core clock 690 ps at SS, top | +5.3 ps (sign-off, every mode and corner), both revisions | S21 and S23 on T11, ac26bfe |
+| Hold at FF, top | +2.9 ps (SRAM address pin; key inputs +3.8 ps) (sign-off), both revisions | S21 and S23 on T11, ac26bfe |
+| Fabric clock 1250 ps, AHB 600 ps each way | met at the top (sign-off) | S21 on T11, ac26bfe |
+| Port registers within 5% of the period of the mean clock arrival, top | 13.9 ps from the mean at worst in mode func, 21.4 ps in shift (sign-off, limit 34.5 ps) | S21 on T11, ac26bfe |
 | Flat timing across the levels | met at every mode and corner: +2.6 ps setup (func SS), +5.3 ps hold (func FF); revision 2: +4.8 and +5.3 ps | own check on P10 and T11, d720179 |
-| Round-one lookups per 1000 cycles >= 1000 | 1000 | S11, S12, bench run `+test=workload` |
-| Round-two lookups per 1000 cycles >= 500 | 500 | S11, S12, bench run `+test=workload` |
-| Round-one latency <= 36 cycles | 34 cycles | S11, S12, bench run `+test=workload` |
-| Outline at RTL freeze, partition <= 73,150 um² | 73,106.6 um² (286.524 x 255.15 um) | S11 |
-| Outline at RTL freeze, top <= 378,300 um² | 378,229.9 um² (1,376.08 x 274.86 um) | S12 |
+| Round-one lookups per 1000 cycles >= 1000 | 1000 | S20, S21, bench run `+test=workload` |
+| Round-two lookups per 1000 cycles >= 500 | 500 | S20, S21, bench run `+test=workload` |
+| Round-one latency <= 36 cycles | 34 cycles | S20, S21, bench run `+test=workload` |
+| Outline at RTL freeze, partition <= 73,150 um² | 73,106.6 um² (286.524 x 255.15 um) | S20 |
+| Outline at RTL freeze, top <= 378,300 um² | 378,229.9 um² (1,376.08 x 274.86 um) | S21 |
 | Utilization 62% in the partition | 61.7% (cells, taps and macros over the core) | S11 on P10 |
 | Channels between partitions <= 10 um | 9.97 um | T11 |
 | Outline 5:1 | 1376.1 x 274.9 um (5.01) | T11 |
 | SLVT <= 28% of cells | 8.9% partition, 1.3% top | P10, T11 |
 | Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | P10, T11 |
 | Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P10, T11 |
-| Static IR drop 0.75% partition | 0.61% VDD, 0.69% VSS | S11 on P10 |
-| Static IR drop 2.25% top, with bump feed points | sign-off 2.45% VDD, 2.66% VSS (open, tool's load model); own check with the partitions' current spread and the workload's cell power 0.76% VDD, 0.78% VSS, at both revisions | S12 and S16 on T11; own check on T11 (release run, a50bc1d) |
-| Static IR drop 3% in all, stacked | own check 1.37% VDD and 1.47% VSS; with sign-off's top figure 3.06% VDD and 3.35% VSS | S11, S12, own check |
+| Power on the workload (no limit; memories at their Liberty power) | 142.6 mW a partition, 599.1 mW the block | S20, S21 |
+| Static IR drop 0.75% partition | 0.609% VDD, 0.689% VSS, both revisions | S20 and S22, ac26bfe |
+| Static IR drop 2.25% top, with bump feed points | sign-off 1.465% VDD, 1.590% VSS (the partitions drawn at one node a supply pin); own check with the partitions' current spread and the workload's cell and bank power 0.76% VDD, 0.78% VSS, at both revisions | S21 and S23 on T11, ac26bfe; own check on T11 |
+| Static IR drop 3% in all, stacked | sign-off at both levels 2.075% VDD and 2.280% VSS; partition's sign-off with the top's own check 1.37% VDD and 1.47% VSS | S20 and S21; own check on S21's power |
 | Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, f491ebe |
 | No control output unknown after reset | passes at both levels and on the RTL | CI run, f491ebe |
 | Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, f491ebe |
@@ -119,7 +124,7 @@ off.
 | Revision 2: about 50 gates and up to 8 flops, up to 300 cells added or moved | 40 gates and 8 flops added, none moved | E1, 28d9f2a |
 | Revision 2: ECO equal to the patched RTL | proved register by register; sign-off equiv, rtl and frozen pass | E1, 28d9f2a; S13 |
 | Lane match setup slack >= 60 ps in revision 1 (plan) | 49.9 ps at the worst lane (missed); 20.9 ps after the ECO | E1 |
-| Mutants (85% of all, 70% of control) | partition 30 of 30 and 19 of 20 at both revisions; top 30 of 30 and 18 of 20 | S11, S12; release runs S15, S16, S18 |
+| Mutants (85% of all, 70% of control) | partition 30 of 30 and 19 of 20 at both revisions; top 30 of 30 and 18 of 20 | S20, S21, S22 |
 | CI within 30 minutes (aim), 180 (limit) | 55 minutes from a clean clone with an empty HOME, while the release's whole sign-off runs shared the machine (54.5 at 1501d63, 111 at 967408d) | CI run, a50bc1d |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
@@ -168,7 +173,7 @@ pitch with 9.97 um channels, between the west and east regions.
 - RTL of both levels (`rtl/`) and the self-checking top-level testbench
   (`tb/`): all eleven bench runs pass at both levels; coverage is 100% of
   lines and branches at both levels; mutants: partition 30 of 30 and 19 of
-  20 (S11), top 30 of 30 and 18 of 20 (S12). The compares run sweeps every prefix
+  20 (S20), top 30 of 30 and 18 of 20 (S21). The compares run sweeps every prefix
   length in every lane and sets keys under each threshold bit, which caught
   the two prefix-length count survivors.
 - Constraints of both levels and both modes (`constraints/`), with every
@@ -179,7 +184,7 @@ pitch with 9.97 um channels, between the west and east regions.
   partition's LEF and timing views, one corner a session. The GDS stream
   writes no timestamps, so a new checkout gives the files that sign-off
   judged.
-- The search partition: SIGNOFF PASS (S11, with the figures of S3 and S6),
+- The search partition: SIGNOFF PASS (S20; S11 on the limits of 1.0),
   with setup and hold met at every mode and corner, clocks, electrical
   limits, IR drop, power, DRC, LVS, routing, equivalence, RTL match,
   crossings, gate simulation, coverage, mutants and the outline goal.
@@ -188,10 +193,17 @@ pitch with 9.97 um channels, between the west and east regions.
   register on the routed wires, the partitions' registers balanced to the
   top's mean on the routed wires, and a second hold round. Flat timing
   across both levels is met at every mode and corner at both revisions.
-- The top: every check of the sign-off command but IR drop passes in S12,
-  among them setup and hold at every mode and corner, the port registers'
-  clock skew, electrical limits, DRC, LVS, power, equivalence, RTL match,
-  gate simulation, levels and the outline goal.
+- The top: SIGNOFF PASS in S21 (29 passed), among them setup and hold at
+  every mode and corner, the port registers' clock skew, electrical limits,
+  static IR drop (1.465% VDD, 1.590% VSS against 2.25%), DRC, LVS, power,
+  equivalence, RTL match, gate simulation, levels and the outline goal.
+  Revision 2's top: SIGNOFF PASS in S23 (30 passed, levels on S22,
+  frozen with no change), with the figures of S21.
+- Memory power as the specification states it: each bank at its Liberty
+  power on the workload, 4.03 mW, at or above the specification's 3.5, 1.5
+  and 4 mW (specification, section 13.9, with the table of every bank type
+  from S20 to S23); the limits no longer add those figures on top, and the
+  IR own check takes the action banks at their run power.
 - Revision 2 of the partition (`eco/`, `flow/pcl_search_r2/`, run E1): the
   RTL patch, the ECO on the routed database (8 flops and 40 gates, no cell
   moved, no router marker), the proof of the ECO netlist against the patched
@@ -200,9 +212,10 @@ pitch with 9.97 um channels, between the west and east regions.
   2 (`eco/r2_top.mk`): the routed top of revision 1 streamed around the
   revision-2 partition, with its flat timing. The partition of revision 2
   is signed off again in S13 (SIGNOFF PASS, frozen with 48 cells added and
-  none moved; setup +7.3 ps, hold +1.3 ps), on the reproducible GDS, and in
+  none moved; setup +7.3 ps, hold +1.3 ps), on the reproducible GDS, in
   the release run S18 with the current bench (mutants 30 of 30, where S13's
-  stale patched bench read 28 of 30; `runs/release_1_0.rst`).
+  stale patched bench read 28 of 30; `runs/release_1_0.rst`), and in S22 on
+  the corrected limits (SIGNOFF PASS, 142.6 mW).
 - Hand-off (`make handoff`, `flow/handoff.mk`): both revisions and both
   levels, each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
   stand-alone constraints by mode and corner, and a manifest. The top has
@@ -214,7 +227,7 @@ pitch with 9.97 um channels, between the west and east regions.
   simulation, macro pin access, channel overflow, hold cells, clock skew and
   insertion delay, flat timing, flow slack and router markers, IR drop of the
   top with each partition's current spread over its area and the top's cells
-  at their workload power (both revisions), the hand-off constraints, and each level's proof
+  and action banks at their workload power (both revisions), the hand-off constraints, and each level's proof
   of equivalence to its RTL (the partition's register by register, the top's
   with registers free).
 - CI runs the layout chain, the two levels' mutant checks and the rest side
@@ -226,22 +239,12 @@ pitch with 9.97 um channels, between the west and east regions.
 
 ## Open
 
-- Top static IR drop, both revisions: sign-off reads 2.45% VDD, 2.66% VSS against
-  2.25% (S12, S14 and the release runs S16 and S19, the command at version 1.6d;
-  S5, S7 and S9 alike). Its analysis powers each partition as
-  one block and draws its 340.9 mA through one node on each of the
-  partition's 47 M6 supply pins, on its centre line
-  (`runs/ir_stack.rst`), and the widest legal M8 and M9 cannot carry that
-  sideways to the bump columns within the limit
-  (`runs/t6_top_grid_and_balance.rst`). The row `anshan_pcl*:ir` is pending
-  as a tool limitation, and the own check `anshan_pcl_ir_spread` stands in:
-  0.76% VDD, 0.78% VSS with each partition's current spread over 26 tiles and the
-  top's cells at their power in S12's workload run, and the same on revision 2
-  (`anshan_pcl_r2_ir_spread`, with the power of S13 and S14). Stacked on the
-  partition's own drop that gives 1.37% VDD and 1.47% VSS against 3%; with sign-off's
-  top figure it would be 3.06% VDD and 3.35% VSS.
-- Revision 2: the top of revision 2 is open on IR drop as revision 1's is
-  (S14 and S19, levels passing on S13 and S18). The top of revision 2 takes the routed top of revision 1 whole,
+- Release 1.1: `make signoff` from a clean clone with an empty build folder
+  and `--release`, on the corrected limits, has not been run. S20 to S23 ran
+  from a clean clone with an empty build folder, but with `--record` and
+  without the own checks in the same make run (they ran after it in the same
+  clone, and in CI).
+- Revision 2: the top of revision 2 takes the routed top of revision 1 whole,
   so its [frozen] table can only compare netlists: the check refuses a start
   DEF equal to the final one, and cannot read revision 1's database (a newer
   schema than its reader).
@@ -253,10 +256,12 @@ pitch with 9.97 um channels, between the west and east regions.
   the plan's 60 ps on lanes 0, 1 and 4 (`runs/e1_spare_bit_eco.rst`).
 - Mutant survivors: the lane-reset terms, which no port can show
   (`tb/README.rst`, section 5).
-- The sign-off command gives each action bank its Liberty power (4.03 mW)
-  plus the 4 mW of the specification's `power.macro_mw`, 8.03 mW in all,
-  where the specification takes 4 mW (`runs/ir_stack.rst`); the top's IR and
-  power figures include that 16 mW.
+- The top's sign-off IR analysis still draws each partition's current
+  through one node on each of its 47 M6 supply pins, on its centre line
+  (`runs/ir_stack.rst`); it is within 2.25% now that the memories are taken
+  at their Liberty power, but its worst points are those nodes, not the
+  grid's, and the own check `anshan_pcl_ir_spread` (each partition's current
+  spread over 26 tiles) stays beside it.
 
 ## Building
 

@@ -29,10 +29,13 @@ At commit ac26bfe, in a fresh clone whose ``build`` folder was empty::
 That target builds every level and revision to GDS and runs the four whole
 runs one after the other, each top after its own revision's partition, as
 the levels check needs; it leaves out the own checks, which read the IR
-power summaries that these runs rewrite. make started at 13:05 UTC, built
-the four layouts by 13:29, and ran S20 (partition, 13:29 to 13:36), S21
-(top, to 15:01), S22 (partition of revision 2, to 15:36) and S23 (top of
-revision 2, 16:49). The four GDS files are byte for byte those of
+power summaries that these runs rewrite. make started at 13:05 UTC; the
+partition's GDS was written at 13:09 and the top's at 13:18. The runs, by
+the times of their folders' first file and of ``report.json``: S20
+(partition, 13:10 to 13:36, beside the top's build), S21 (top, 13:37 to
+15:01), S22 (partition of revision 2, 15:01 to 15:36) and S23 (top of
+revision 2, 15:36 to 16:49); a CI run shared the machine from 15:10 to
+16:05. The four GDS files are byte for byte those of
 release 1.0 (SHA-256 cc8d683f455fddd0, c914ae9426ab832d, be72306e1cb96fcf,
 60ae0c7b4999022c), so every change of figure below comes from the limits.
 The pending row ``anshan_pcl*:ir`` was removed before the runs (commit
@@ -134,7 +137,16 @@ run from a clean clone of 1c1bfef).
 6 Not run
 =========
 
-The own checks of ``make signoff`` were not run as part of this target;
-they ran afterwards in the same clone, with the summaries written from
-these runs (section 4), and in CI. Release 1.1, ``make signoff`` from a
-clean clone with ``--release``, follows in its own record.
+The own checks of ``make signoff`` were not run as part of this target.
+They ran afterwards in the same clone and build folder, with the two IR
+power summaries written from these runs (section 4) and the memory-power
+make target copied in, by ``make -j 3 -o signoff-pcl_search -o
+signoff-anshan_pcl -o signoff-pcl_search_r2 -o signoff-anshan_pcl_r2
+signoff THREADS=4``, which held the four whole runs back: every own check
+passed (flat timing at both revisions, IR with the partitions' current
+spread at both revisions, clock skew and insertion, macro pin access,
+channel overflow, hold cells, scan shift, four-state reset, and each
+level's equivalence), and the target printed its closing line. The flat
+check's NOTE line came later (8fd7d6d) and was not in that clone; CI ran
+it. Release 1.1, ``make signoff`` from a clean clone with ``--release``,
+has not been run.

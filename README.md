@@ -125,7 +125,7 @@ off.
 | Revision 2: ECO equal to the patched RTL | proved register by register; sign-off equiv, rtl and frozen pass | E1, 28d9f2a; S13 |
 | Lane match setup slack >= 60 ps in revision 1 (plan) | 49.9 ps at the worst lane (missed); 20.9 ps after the ECO | E1 |
 | Mutants (85% of all, 70% of control) | partition 30 of 30 and 19 of 20 at both revisions; top 30 of 30 and 18 of 20 | S20, S21, S22 |
-| CI within 30 minutes (aim), 180 (limit) | 55 minutes from a clean clone with an empty HOME, while the release's whole sign-off runs shared the machine (54.5 at 1501d63, 111 at 967408d) | CI run, a50bc1d |
+| CI within 30 minutes (aim), 180 (limit) | 49 minutes from a clean clone with an empty HOME (55 at a50bc1d, while whole sign-off runs shared the machine; 111 at 967408d) | CI run, 71ab552 |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
@@ -231,7 +231,7 @@ pitch with 9.97 um channels, between the west and east regions.
   of equivalence to its RTL (the partition's register by register, the top's
   with registers free).
 - CI runs the layout chain, the two levels' mutant checks and the rest side
-  by side (`make -j 4`), in 54.5 minutes at 1501d63 and 55 at a50bc1d (111 at 967408d).
+  by side (`make -j 4`), in 49 minutes at 71ab552 (55 at a50bc1d, 111 at 967408d).
 - Release 1.0: `make signoff` from a clean clone with an empty build folder
   rebuilt all four layouts byte for byte and gave the verdicts and figures of
   the closure runs (S15 to S19, `runs/release_1_0.rst`); the hand-off was
@@ -302,9 +302,9 @@ equivalence fault case.
 make starts the layout chain first, since it sets the run time, and the two
 levels' mutant checks beside it; every layout session keeps four threads,
 so a stage gives the same database as a build by hand. From a clean clone
-with an empty HOME it passed in 55 minutes at commit a50bc1d, on this
-project's 15-core machine while the release's whole sign-off runs S18 and
-S19 shared it (54.5 minutes at 1501d63); one step at a time it had taken 111
+with an empty HOME it passed in 49 minutes at commit 71ab552, on this
+project's 15-core machine (55 minutes at a50bc1d, while the release's whole
+sign-off runs S18 and S19 shared it); one step at a time it had taken 111
 minutes at 967408d.
 
 ### Tools needed

@@ -1683,6 +1683,139 @@ module anshan_pcl_tb;
       fail($sformatf("STATUS %h just after the fabric reset: expected the hold and no OKAY commits",
                      bus.transfers[4].read_data));
   endtask
+
+  // ===========================================================================
+  // Staging writes cut by a fabric reset
+  // ===========================================================================
+  // The fall of fabric_rst_n is swept from 4.9 fabric cycles before the
+  // write's planned address phase to 1.1 cycles after it, in quarter cycles.
+  // The odd tenth keeps every fall and release away from a fabric_clk edge.
+  localparam int  STAGING_LEAD  = 6;
+  localparam int  STAGING_STEPS = 25;
+  localparam real STAGING_FIRST = -4.9;
+
+  task automatic cut_staging_write(logic [7:0] address, real offset, int low_cycles, output bit error,
+                                   output bit taken);
+    string       name;
+    string       where;
+    string       outcome;
+    string       phase;
+    logic [31:0] kept;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [31:0] read_back;
+    bit          read_error;
+    int          waits;
+    int          index;
+    realtime     address_edge;
+    realtime     release_time;
+
+    name      = (address == ADDR_TARGET) ? "TARGET" : $sformatf("DATA%0d", address[5:2]);
+    where     = $sformatf("reset at %0.2f fabric cycles from the planned address phase, %0d cycles long", offset,
+                          low_cycles);
+    kept      = (address == ADDR_TARGET) ? TARGET_FIELDS : 32'hffff_ffff;
+    old_value = $urandom & kept;
+    new_value = old_value ^ kept;
+
+    // Known value
+    bus.write_word(address, old_value, read_error, waits);
+    if (read_error || waits != REGISTER_WAITS)
+      fail($sformatf("%s write of %h: error %b after %0d wait states, expected OKAY after %0d", name, old_value,
+                     read_error, waits, REGISTER_WAITS));
+
+    // New value, cut by the reset
+    bus.clear();
+    index = bus.add(address, 1'b1, new_value, STAGING_LEAD);
+    fork
+      bus.run();
+      begin
+        @(posedge fabric_clk);
+        address_edge = $realtime + (STAGING_LEAD + 1) * fabric_period;
+        #(address_edge + offset * fabric_period - $realtime);
+        fabric_rst_n = 1'b0;
+        #(low_cycles * fabric_period);
+        fabric_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+
+    // The address phase waits only if the slave is already in reset at the
+    // planned edge, and is then taken after the post-reset ERROR.
+    error   = bus.transfers[index].error;
+    outcome = error ? "in ERROR" : "OKAY";
+    taken   = bus.transfers[index].address_time - address_edge < 0.1 * fabric_period &&
+              address_edge - bus.transfers[index].address_time < 0.1 * fabric_period;
+    phase   = taken ? "taken as planned" : "held";
+    note($sformatf("%s write of %h ended %s after %0d wait states, address phase %s, %s", name, new_value,
+                   outcome, bus.transfers[index].waits, phase, where));
+    if (!taken && bus.transfers[index].address_time < release_time)
+      fail($sformatf("bench: %s address phase taken at %0.3f ns, planned for %0.3f ns", name,
+                     bus.transfers[index].address_time, address_edge));
+
+    // Responses
+    if (taken && !error && bus.transfers[index].waits != REGISTER_WAITS)
+      fail($sformatf("%s write open across the fabric reset ended OKAY after %0d wait states, %s", name,
+                     bus.transfers[index].waits, where));
+    if (!taken && error)
+      fail($sformatf("%s write taken after the fabric reset ended in ERROR, %s", name, where));
+
+    // Register after the hold
+    wait_hold_over();
+    expected = error ? old_value : new_value;
+    bus.read_word(address, read_back, read_error, waits);
+    if (read_error || waits != REGISTER_WAITS)
+      fail($sformatf("%s read after the fabric reset: error %b after %0d wait states, expected OKAY after %0d",
+                     name, read_error, waits, REGISTER_WAITS));
+    else if (read_back !== expected)
+      fail($sformatf("%s reads %h after a write of %h over %h that ended %s, expected %h, %s", name, read_back,
+                     new_value, old_value, outcome, expected, where));
+  endtask
+
+  task automatic test_fabric_staging();
+    logic [7:0] addresses[3];
+    int         error_writes[2];
+    int         okay_writes[2];
+    int         held_writes;
+    int         cases;
+
+    addresses    = '{ADDR_DATA0 + 8'd12, ADDR_DATA0 + 8'd40, ADDR_TARGET};
+    error_writes = '{0, 0};
+    okay_writes  = '{0, 0};
+    held_writes  = 0;
+    cases        = 0;
+    wait_hold_over();
+
+    foreach (addresses[position])
+      for (int step = 0; step < STAGING_STEPS; step++) begin
+        bit error;
+        bit taken;
+        int kind;
+        kind = (addresses[position] == ADDR_TARGET) ? 1 : 0;
+        cut_staging_write(addresses[position], STAGING_FIRST + 0.25 * step, 2 + step % 3, error, taken);
+        if (error && taken)
+          error_writes[kind]++;
+        if (!error)
+          okay_writes[kind]++;
+        if (!taken)
+          held_writes++;
+        cases++;
+      end
+
+    $display("STAGING %0d cut writes: ERROR with the data phase open %0d DATA and %0d TARGET, OKAY %0d DATA and %0d TARGET, %0d held",
+             cases, error_writes[0], error_writes[1], okay_writes[0], okay_writes[1], held_writes);
+
+    // The sweep must reach every outcome
+    if (error_writes[0] == 0 || okay_writes[0] == 0)
+      fail($sformatf("bench: DATA writes gave %0d ERROR with the data phase open and %0d OKAY, need one of each",
+                     error_writes[0], okay_writes[0]));
+    if (error_writes[1] == 0 || okay_writes[1] == 0)
+      fail($sformatf("bench: TARGET writes gave %0d ERROR with the data phase open and %0d OKAY, need one of each",
+                     error_writes[1], okay_writes[1]));
+    if (held_writes == 0)
+      fail("bench: no write was held by the slave's reset, so the sweep starts too late");
+  endtask
+
   // ===========================================================================
   // Format edges and tree selection
   // ===========================================================================
@@ -2257,6 +2390,7 @@ module anshan_pcl_tb;
     // About twice the simulated time of a passing run
     case (test)
       "bus_errors", "core_held": watchdog_ns = 5000.0;
+      "fabric_staging":          watchdog_ns = 30000.0;
       "workload":                watchdog_ns = 25000.0;
       "compares":                watchdog_ns = 70000.0;
       default:                   watchdog_ns = 45000.0;
@@ -2286,6 +2420,7 @@ module anshan_pcl_tb;
   initial begin wait (started); if (test == "dr02_dr03")    begin known = 1; test_dr02_dr03();           finished = 1; end end
   initial begin wait (started); if (test == "core_reset")   begin known = 1; test_core_reset();          finished = 1; end end
   initial begin wait (started); if (test == "fabric_reset") begin known = 1; test_fabric_reset();        finished = 1; end end
+  initial begin wait (started); if (test == "fabric_staging") begin known = 1; test_fabric_staging();    finished = 1; end end
   initial begin wait (started); if (test == "core_held")    begin known = 1; test_core_held();           finished = 1; end end
   initial begin wait (started); if (test == "bus_errors")   begin known = 1; test_bus_errors();          finished = 1; end end
   initial begin wait (started); if (test == "compares")     begin known = 1; test_compares();            finished = 1; end end

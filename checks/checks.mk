@@ -87,9 +87,9 @@ check-route: pcl_search_final anshan_pcl_final
 	python3 checks/flow_report.py --level pcl_search --stage eco_hold --judge hold \
 	    --timing $(PART_BUILD)/reports/15_eco_hold_timing.rpt
 	python3 checks/flow_report.py --level anshan_pcl --stage final --judge setup \
-	    --timing $(TOP_BUILD)/reports/final_timing.rpt --drc $(TOP_BUILD)/reports/15_eco_hold_drc.rpt
-	python3 checks/flow_report.py --level anshan_pcl --stage eco_hold --judge hold \
-	    --timing $(TOP_BUILD)/reports/15_eco_hold_timing.rpt
+	    --timing $(TOP_BUILD)/reports/final_timing.rpt --drc $(TOP_BUILD)/reports/15_1_eco_staging_drc.rpt
+	python3 checks/flow_report.py --level anshan_pcl --stage eco_staging --judge hold \
+	    --timing $(TOP_BUILD)/reports/15_1_eco_staging_timing.rpt
 
 # The sign-off command's layout checks on the final database of each level:
 # legal placement and macros, every supply pin on its net, and every net
@@ -127,7 +127,7 @@ ci: pcl_search_final pcl_search_abstract anshan_pcl_final check-mutants-part che
     check-lock check-model check-function check-early check-floorplan check-scan check-route \
     check-layout-signoff check-faults check-layout check-layout-top check-layout-faults check-gatesim \
     check-gatesim-faults check-clock-tree check-flat-timing check-sta-faults check-equivalence \
-    check-equivalence-faults check-ir-spread check-ir-faults pcl_search_r2 check-function-r2 check-bench-r2 \
+    check-equivalence-faults check-equivalence-base check-ir-spread check-ir-faults pcl_search_r2 check-function-r2 check-bench-r2 \
     check-route-r2 check-scan-r2 check-equivalence-r2 check-equivalence-r2-fault anshan_pcl_r2_final \
     check-function-r2-top check-flat-timing-r2 check-ir-spread-r2 check-handoff-sdc check-handoff-sdc-fault
 	@echo "ci: all steps passed"
@@ -151,5 +151,5 @@ signoff-anshan_pcl: signoff-pcl_search anshan_pcl_final
 	signoff run signoff/anshan_pcl.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-anshan_pcl signoff-anshan_pcl_r2 check-layout check-layout-top check-gatesim check-clock-tree check-flat-timing \
-    check-flat-timing-r2 check-equivalence check-ir-spread check-ir-spread-r2
+    check-flat-timing-r2 check-equivalence check-equivalence-base check-ir-spread check-ir-spread-r2
 	@echo "signoff: both levels of both revisions and the own checks have run"

@@ -4,7 +4,8 @@
 
 include tools/equivalence.mk
 
-.PHONY: check-equivalence check-equivalence-part check-equivalence-top check-equivalence-faults
+.PHONY: check-equivalence check-equivalence-part check-equivalence-top check-equivalence-faults \
+        check-equivalence-base
 
 # The last layout stage of each level writes its netlist. A run on other
 # netlists sets EQUIV_STAGES empty.
@@ -83,3 +84,18 @@ check-equivalence-faults: $(filter pcl_search_final anshan_pcl_final,$(EQUIV_STA
 	    --pending /dev/null > $(EQUIV_FAULTS)/$(TOP)_or_gate.log
 	grep -q "^FAIL    $(TOP)_equivalence .*not equal" $(EQUIV_FAULTS)/$(TOP)_or_gate.log
 	@echo "equivalence: the changed gates were found"
+
+# -----------------------------------------------------------------------------
+# The layout's starting netlist differs from the RTL
+# -----------------------------------------------------------------------------
+# The top was laid out from the RTL before its staging and read-data loads
+# were held in fabric reset, and the change was made by ECO. The synthesis of
+# that RTL must not prove equal to the RTL, or the proof above could not have
+# seen the ECO.
+check-equivalence-base: $(TOP_BASE)/1_synth.v
+	@mkdir -p $(EQUIV_FAULTS)
+	$(call top_equivalence,$(EQUIV_FAULTS)/$(TOP)_base,$(TOP_BASE)/1_synth.v)
+	! python3 checks/equivalence.py --level $(TOP) --result $(EQUIV_FAULTS)/$(TOP)_base/result.txt \
+	    --pending /dev/null > $(EQUIV_FAULTS)/$(TOP)_base.log
+	grep -Eq "^FAIL    $(TOP)_equivalence +(not equal|no answer)" $(EQUIV_FAULTS)/$(TOP)_base.log
+	@echo "equivalence: the netlist before the ECO differs from the RTL"

@@ -10,6 +10,16 @@ def   = "build/anshan_pcl/16_final.def"
 gds   = "build/anshan_pcl/16_final.gds"
 
 # -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# The staging and read-data loads of the AHB-Lite slave were gated with its
+# reset on the routed top. The start is the routed top before that change.
+[frozen]
+start  = "build/anshan_pcl/15_eco_hold.def"
+keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
+reason = "the slave's staging and read-data load enables gain a gate with its synchronized reset, two gates added beside their drivers, no cell moved"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]

@@ -6,7 +6,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-open_top_stage 15_eco_hold
+open_top_stage 15_1_eco_staging
 set ::clock_tree_built 1
 apply_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

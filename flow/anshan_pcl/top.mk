@@ -36,28 +36,56 @@ TOP_LAYOUT_COMMON := $(FLOW_COMMON)/platform.tcl $(FLOW_COMMON)/dont_use.tcl \
                      $(TOP_SDC_ALL) $(TOP_PART_VIEWS)
 
 TOP_ENV = RESULTS=$(TOP_BUILD) REPORTS=$(TOP_BUILD)/reports CORNERS=$(TOP_CORNERS) \
-          NETLIST=$(TOP_BUILD)/1_synth.v SDC=$(TOP_SDC) PART_LEF=$(TOP_PART_LEF) \
+          NETLIST=$(TOP_BASE)/1_synth.v SDC=$(TOP_SDC) PART_LEF=$(TOP_PART_LEF) \
           PART_LIB_SS=$(TOP_PART_LIB_SS) PART_LIB_TT=$(TOP_PART_LIB_TT) \
           PART_LIB_FF=$(TOP_PART_LIB_FF)
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
+# The routed top was laid out from the RTL as it stood before the staging
+# registers were held in fabric reset, and that change was made on the routed
+# database (stage 15_1_eco_staging). The layout therefore starts from the
+# synthesis of a copy of the RTL with eco/t11/rtl.patch applied. The synthesis
+# of the RTL itself is the reference of the final netlist.
+TOP_BASE       := $(TOP_BUILD)/base
+TOP_BASE_PATCH := eco/t11/rtl.patch
+TOP_BASE_RTL   := $(patsubst rtl/%,$(TOP_BASE)/rtl/%,$(TOP_RTL))
+
+$(TOP_BASE)/rtl.stamp: FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_BASE_PATCH),)
+
+$(TOP_BASE)/rtl/patched: $(TOP_BASE)/rtl.stamp
+	@echo "patch: $(TOP_BASE_PATCH)"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(TOP_RTL) $(@D)/
+	@patch -p1 -d $(TOP_BASE) --no-backup-if-mismatch < $(TOP_BASE_PATCH) > $(TOP_BASE)/rtl_patch.log \
+	 || { cat $(TOP_BASE)/rtl_patch.log; rm -rf $(@D); exit 1; }
+	@touch $@
+
+$(TOP_BASE_RTL): $(TOP_BASE)/rtl/patched
+
 $(TOP_BUILD)/1_synth.stamp: $(TOP_PART_LIB_SS) FORCE
 	$(call content_stamp,$(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_COMMON) $(TOP_PART_LIB_SS),$(TOP_RTL) $(TOP_MACROS) $(TOP_KEEP) $(TOOL_VERSIONS))
 
-$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
+$(TOP_BASE)/1_synth.stamp: $(TOP_BASE)/rtl/patched $(TOP_PART_LIB_SS) FORCE
+	$(call content_stamp,$(TOP_BASE_RTL) $(TOP_SDC_ALL) $(SYNTH_COMMON) $(TOP_PART_LIB_SS),$(TOP_BASE_RTL) $(TOP_MACROS) $(TOP_KEEP) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/1_synth.v: SYNTH_RTL := $(TOP_RTL)
+$(TOP_BASE)/1_synth.v:  SYNTH_RTL := $(TOP_BASE_RTL)
+
+$(TOP_BUILD)/1_synth.v $(TOP_BASE)/1_synth.v: %/1_synth.v: %/1_synth.stamp
 	@mkdir -p $(@D)/logs
-	@echo "synthesis: $(TOP)"
+	@echo "synthesis: $(TOP) from $(firstword $(SYNTH_RTL))"
 	@start=$$(date +%s); \
-	 if ! SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_MACROS="$(TOP_MACROS)" \
+	 if ! SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_MACROS="$(TOP_MACROS)" \
 	     SYNTH_BLOCK_LIBS="$(TOP_PART_LIB_SS)" SYNTH_KEEP_MODULES="$(TOP_KEEP)" SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ \
 	     SYNTH_REPORTS=$(@D)/reports/synth SYNTH_STAGES=$(@D)/synth_stages \
 	     $(SYNTHESIZE) > $(@D)/logs/1_synth.log 2>&1; then \
 	     tail -20 $(@D)/logs/1_synth.log; exit 1; fi; \
 	 echo "1_synth $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
 
-anshan_pcl_synth: $(TOP_BUILD)/1_synth.v
+anshan_pcl_synth: $(TOP_BUILD)/1_synth.v $(TOP_BASE)/1_synth.v
 
 # -----------------------------------------------------------------------------
 # Layout stages
@@ -75,7 +103,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
 	$$(call run_layout,$(2),$(1),$$(TOP_ENV) CORNERS="$(or $(5),$(TOP_CORNERS))")
 endef
 
-$(eval $(call top_stage,2_floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/1_synth.v))
+$(eval $(call top_stage,2_floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_BASE)/1_synth.v))
 $(eval $(call top_stage,3_tapcell,$(TOP_FLOW)/tapcell.tcl,$(TOP_BUILD)/2_floorplan.odb))
 $(eval $(call top_stage,4_pdn,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/3_tapcell.odb))
 $(eval $(call top_stage,5_scan_swap,$(TOP_FLOW)/scan_swap.tcl,$(TOP_BUILD)/4_pdn.odb))
@@ -90,7 +118,8 @@ $(eval $(call top_stage,12_global_route,$(TOP_FLOW)/global_route.tcl,$(TOP_BUILD
 $(eval $(call top_stage,13_detail_route,$(TOP_FLOW)/detail_route.tcl,$(TOP_BUILD)/12_global_route.odb,,ss ff))
 $(eval $(call top_stage,14_eco_setup,$(TOP_FLOW)/eco_setup.tcl,$(TOP_BUILD)/13_detail_route.odb,$(TOP_BUILD)/13_detail_route.spef $(FLOW_COMMON)/eco.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss))
 $(eval $(call top_stage,15_eco_hold,$(TOP_FLOW)/eco_hold.tcl,$(TOP_BUILD)/14_eco_setup.odb,$(TOP_BUILD)/14_eco_setup.spef $(FLOW_COMMON)/eco.tcl $(TOOL_HOOKS)/hold_repair.tcl,ss ff))
-$(eval $(call top_stage,16_final,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/15_eco_hold.odb,,ss))
+$(eval $(call top_stage,15_1_eco_staging,$(TOP_FLOW)/eco_staging.tcl,$(TOP_BUILD)/15_eco_hold.odb,$(TOP_BUILD)/15_eco_hold.spef $(FLOW_COMMON)/eco.tcl,ss ff))
+$(eval $(call top_stage,16_final,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/15_1_eco_staging.odb,,ss))
 
 anshan_pcl_floorplan: $(TOP_BUILD)/4_pdn.odb
 anshan_pcl_place: $(TOP_BUILD)/10_detail_place.odb

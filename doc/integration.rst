@@ -84,7 +84,11 @@ North             none                                                          
 
 core_clk enters at the middle of the south edge and fabric_clk in the group at
 the west end of that edge. The two are asynchronous and need no phase
-relation, and the copies need no relation between their clocks. The block
+relation, and the copies need no relation between their clocks. Either clock
+may run slower than its rated period, as long as the period of core_clk is no
+longer than that of fabric_clk, because the post-reset hold and the commit
+bound count 119 core cycles within 128 fabric cycles (*Anshan-PCL
+Specification*, section 13.8). The block
 contains its own clock trees. core_clk feeds the four partitions through a
 short balanced feed of their own, and the top's registers through a separate
 tree delayed to the partitions' registers. The insertion delays at the port
@@ -111,7 +115,13 @@ and for any length, including a single cycle, and released at any time,
 because each is synchronized inside the block for both assertion and release.
 The logic resets on clock edges, so both clocks must run while a reset is
 asserted and when it is released. The core leaves reset only when the fabric's
-commit request is low, so fabric_clk must run for the core to leave reset. At
+commit request is low, so fabric_clk must run for the core to leave reset.
+Outside reset either clock may stop while no commit is in progress: lookups
+need only core_clk, and reads and staging writes only fabric_clk. From the
+fall of fabric_rst_n to the end of the second cycle after the slave leaves
+reset, the bus must not select the slave with IDLE or BUSY, which would get
+the post-reset response rather than the zero-wait OKAY (*Anshan-PCL
+Interface*, section 3.5). At
 power up both resets must be asserted together. A core reset alone leaves the
 AHB slave running, and a fabric reset alone leaves lookups running. After a
 core reset software must write the root registers and the default action

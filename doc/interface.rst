@@ -91,8 +91,8 @@ keys are taken at one per two cycles on average.
 -------------
 
 The slave takes an address phase when ahb_hsel, ahb_hready and ahb_htrans[1]
-are high, so NONSEQ and SEQ transfers are handled alike and IDLE and BUSY get
-the usual zero-wait OKAY. The address phase is only registered, and it is
+are high, so NONSEQ and SEQ transfers are handled alike. IDLE and BUSY get the
+usual zero-wait OKAY, except as section 3.5 states. The address phase is only registered, and it is
 decoded in a first data-phase cycle with ahb_hreadyout low, because the 600 ps
 input and output budgets leave too little of the 1250 ps cycle to decode from
 the bus and drive read data in the same cycle. Every transfer therefore has at
@@ -106,14 +106,16 @@ write of DATA0 to DATA11 or TARGET             OKAY after one wait state, or mor
                                                while the post-reset hold is active
 write of COMMIT                                wait states, then OKAY or ERROR
                                                (section 3.4)
-write of STATUS                                ERROR after one wait state
-ahb_hsize other than 3'b010, ahb_haddr[1:0]    ERROR after one wait state
-not zero, or address 0x3C and above
+write of STATUS                                ERROR after one wait state, also
+                                               while the post-reset hold is active
+ahb_hsize other than 3'b010, ahb_haddr[1:0]    ERROR after one wait state, also
+not zero, or address 0x3C and above            while the post-reset hold is active
 =============================================  =====================================
 
 ERROR is the two-cycle response of AHB-Lite, ahb_hreadyout low with ahb_hresp
 high and then both high (*AMBA 3 AHB-Lite Protocol Specification*, chapter
-"Slave Response Signaling"). A transfer that ends with ERROR has no effect.
+"Slave Response Signaling"). A transfer that ends with ERROR has no effect
+other than that on STATUS bit 1.
 ahb_hrdata is meaningful only in the last cycle of a read that ends with OKAY.
 A read in the data phase that follows a write to the same register returns the
 new value.
@@ -175,7 +177,10 @@ Bits     Field         After       Meaning
 =======  ============  ==========  ==================================================
 0        core ready                the core's west region is out of reset, seen
                                    through a two-flop synchronizer
-1        commit error  0           the last commit ended with ERROR
+1        commit error  0           set by a commit that ends with ERROR under
+                                   section 3.4, and cleared by one that ends with
+                                   OKAY and by a fabric reset. Other transfers
+                                   leave it.
 2        hold          1           the post-reset hold is active (section 3.5)
 15:3                   0           zero
 31:16    okay count    0           commits that ended with OKAY, modulo 65,536
@@ -202,7 +207,9 @@ Before it raises its request, a commit also waits for the acknowledge of the
 previous commit to fall. When the acknowledge and the core reset are seen in
 the same cycle, the commit ends with OKAY. A commit to a core that stays out
 of reset ends with OKAY within 128 fabric cycles, not counting the post-reset
-hold. A write whose outcome is unknown must be repeated (*Anshan-PCL
+hold. The commit ends with OKAY from the third rising edge of fabric_clk after
+the acknowledge rises (the fourth if the first synchronizer flop resolves
+late). A write whose outcome is unknown must be repeated (*Anshan-PCL
 Specification*, section 5.3). A write is never made in part.
 
 3.5 After a fabric reset
@@ -219,6 +226,10 @@ Cycle  ahb_hreadyout  ahb_hresp  Address phase taken at the end of the cycle
 3      1              1          handled normally
 4      1              0          handled normally
 =====  =============  =========  ===============================================
+
+From the fall of fabric_rst_n to the end of cycle 2 the slave must not be
+selected with IDLE or BUSY (a decoder can gate ahb_hsel with ahb_htrans[1]).
+Such a data phase gets the response of the table, not the zero-wait OKAY.
 
 A data phase that was open when the reset began, or that opened during it,
 ends with the ERROR of cycles 2 and 3. Every transfer whose address phase is
@@ -281,7 +292,9 @@ The last column names the testbench run that covers each case.
    * - A core reset alone in mid-traffic
      - key_ready is low from the third rising edge of core_clk after
        core_rst_n falls (the fourth if the first synchronizer flop resolves
-       late), and res_valid from the fifth (or sixth). Results that leave
+       late). res_valid is low from the fourth to the eighth edge, depending
+       on the delay of core_rst_n to the east region (one edge later if a
+       first synchronizer flop resolves late). Results that leave
        before then are correct results of keys taken earlier. No key taken
        before the reset gives a result after res_valid has fallen. The bus
        goes on as in the two cases above.
@@ -304,9 +317,10 @@ The last column names the testbench run that covers each case.
    * - A fabric reset alone in mid-traffic
      - Keys and results are not affected. A commit whose data phase was open
        ends with ERROR (section 3.5), and its write may or may not have been
-       made. STATUS bits 1 and 31:16 are cleared, and the staging registers
-       keep their contents.
-     - ``+test=fabric_reset``
+       made. A staging write whose data phase was open also ends with ERROR
+       and leaves its register as it was. STATUS bits 1 and 31:16 are
+       cleared, and the staging registers keep their contents.
+     - ``+test=fabric_reset``, ``+test=fabric_staging``
    * - The first cycle after a fabric reset
      - As in section 3.5. An address phase taken in the first two cycles gets
        ERROR and has no effect. From the third cycle a read returns its

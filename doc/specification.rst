@@ -245,7 +245,8 @@ dispatch fills one slot, taking the first of the following that is present.
 
 1. A round-two lookup, which must go exactly R = 36 slots after its round one.
 2. A table write, when at least 40 slots have passed since the last write
-   slot. The count restarts at a core reset.
+   slot. After a core reset the count starts at the edge at which the west
+   region leaves reset, one edge before key_ready rises.
 3. The oldest key in the FIFO.
 
 Otherwise the slot is idle. A key buffer holds the key and tag of the last R
@@ -403,6 +404,11 @@ Clock         func        shift        Logic
 core_clk      690 ps      10 ns        everything except the bus slave
 fabric_clk    1,250 ps    10 ns        AHB-Lite slave, staging and status registers
 ============  ==========  ===========  =============================================
+
+Either clock may run slower than its rated period, as long as the period of
+core_clk is no longer than that of fabric_clk, because the post-reset hold and
+the commit bound count 119 core cycles within 128 fabric cycles (section
+13.8).
 
 The mode is set by two pins, as shown below.
 
@@ -1004,10 +1010,19 @@ commit is withdrawn only if the fabric sees the reset, and the west region
 stays in reset until the withdrawn request has fallen. The stretch of 16
 core cycles (11.04 ns) leaves a factor of about three.
 
-The east region's own reset must last until the travelling reset arrives. That
-takes five registers (the four partition edge registers and the east region's
-own) and at most one cycle of difference between the two synchronizers, six
-cycles in all, so the same 16-cycle stretch leaves ten.
+The east region's own reset must last until the travelling reset arrives,
+which takes five registers after the west region's reset (the four partition
+edge registers and the east region's own). core_rst_n reaches the east
+region's synchronizer up to 3 ns after the west region's, the bound that the
+constraints set on that pin, so the east region's reset can begin up to five
+edges later, and one edge earlier only when its first synchronizer flop
+resolves sooner than the west region's. A later start only lengthens the
+overlap with the travelling reset. In the earliest case the travelling reset
+arrives six cycles after the east region's own reset begins, so the 16-cycle
+stretch leaves ten. res_valid therefore falls between the fourth and the
+eighth edge after core_rst_n falls, the eighth being the travelling reset's
+(the west region at the third edge, four partition edge registers and the east
+end's reset register).
 
 13.8 Post-reset hold
 --------------------

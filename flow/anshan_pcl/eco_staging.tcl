@@ -20,7 +20,6 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 eco_begin $::env(RESULTS)/15_eco_hold.spef
 refer_ports_to_wires
 
-set db      [ord::get_db]
 set block   [ord::get_db_block]
 set reports $::env(REPORTS)
 
@@ -38,14 +37,6 @@ proc net_driver {net} {
         }
     }
     return NULL
-}
-
-proc output_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "[$inst getName]/$pin drives no net"
-    }
-    return $net
 }
 
 # Nets of a net's cone, to a depth of gates, with the depth at which each is
@@ -182,25 +173,6 @@ proc load_enable {pattern} {
     return [list $enable $flops]
 }
 
-# A cell of the change, placed at a point for the legalizer to start from
-proc new_cell {master name point pins} {
-    global db block
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    foreach {pin net} $pins {
-        [$inst findITerm $pin] connect $net
-    }
-    $inst setLocation {*}$point
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc new_net {name} {
-    global block
-    set net [odb::dbNet_create $block $name]
-    $net setSigType SIGNAL
-    return $net
-}
-
 # =============================================================================
 # Enables and the slave's reset
 # =============================================================================
@@ -223,10 +195,6 @@ if {$reset_flop eq "NULL"} {
     error "no register u_ahb.pipe_n\[1\]"
 }
 set anchor [[[net_driver [lindex [dict get $enables staging] 0]] getInst] getLocation]
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 
 set inverters {}
 set front [list [output_net $reset_flop QN]]

@@ -133,3 +133,36 @@ proc plain_slow_delay_cells {limit buffer} {
     }
     return $changed
 }
+
+# -----------------------------------------------------------------------------
+# Netlist edits
+# -----------------------------------------------------------------------------
+proc output_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName]/$pin drives no net"
+    }
+    return $net
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType SIGNAL
+    return $net
+}
+
+# A cell of the change, placed at a point for the legalizer to start from
+proc new_cell {master name point pins} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Manhattan distance of two points
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}

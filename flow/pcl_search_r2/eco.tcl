@@ -21,7 +21,6 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
     -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 eco_begin $::env(ECO_START_SPEF)
 
-set db      [ord::get_db]
 set block   [ord::get_db_block]
 set reports $::env(REPORTS)
 set lanes   {0 1 2 3 4 5 6 7}
@@ -38,45 +37,14 @@ proc must_find {name} {
     return $inst
 }
 
-proc output_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "[$inst getName]/$pin drives no net"
-    }
-    return $net
-}
-
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [$box xCenter] [$box yCenter]]
 }
 
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 # QN of field-word bit 80 + offset: protocol bits 0 to 7, and 8 for any
 proc field_n {field offset} {
     return [output_net [dict get $field [expr {80 + $offset}]] QN]
-}
-
-proc new_net {name} {
-    global block
-    set net [odb::dbNet_create $block $name]
-    $net setSigType SIGNAL
-    return $net
-}
-
-# A cell of the change, placed at a point for the legalizer to start from
-proc new_cell {master name point pins} {
-    global db block
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    foreach {pin net} $pins {
-        [$inst findITerm $pin] connect $net
-    }
-    $inst setLocation {*}$point
-    $inst setPlacementStatus PLACED
-    return $inst
 }
 
 # The clock gate that a flop's clock comes from, through the tree's buffers

@@ -79,7 +79,6 @@
       "+test=spare",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=fabric_staging",
       "+test=core_held",
       "+test=bus_errors",
       "+test=compares",

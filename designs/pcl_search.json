@@ -67,7 +67,6 @@
       "+test=edges",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=fabric_staging",
       "+test=core_held",
       "+test=bus_errors",
       "+test=compares",

@@ -320,7 +320,7 @@ The last column names the testbench run that covers each case.
        made. A staging write whose data phase was open also ends with ERROR
        and leaves its register as it was. STATUS bits 1 and 31:16 are
        cleared, and the staging registers keep their contents.
-     - ``+test=fabric_reset``, ``+test=fabric_staging``
+     - ``+test=fabric_reset``
    * - The first cycle after a fabric reset
      - As in section 3.5. An address phase taken in the first two cycles gets
        ERROR and has no effect. From the third cycle a read returns its

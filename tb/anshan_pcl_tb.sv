@@ -2419,7 +2419,8 @@ module anshan_pcl_tb;
   initial begin wait (started); if (test == "writes")       begin known = 1; test_writes();              finished = 1; end end
   initial begin wait (started); if (test == "dr02_dr03")    begin known = 1; test_dr02_dr03();           finished = 1; end end
   initial begin wait (started); if (test == "core_reset")   begin known = 1; test_core_reset();          finished = 1; end end
-  initial begin wait (started); if (test == "fabric_reset") begin known = 1; test_fabric_reset();        finished = 1; end end
+  initial begin wait (started); if (test == "fabric_reset") begin known = 1; test_fabric_reset();
+                                                               test_fabric_staging();      finished = 1; end end
   initial begin wait (started); if (test == "fabric_staging") begin known = 1; test_fabric_staging();    finished = 1; end end
   initial begin wait (started); if (test == "core_held")    begin known = 1; test_core_held();           finished = 1; end end
   initial begin wait (started); if (test == "bus_errors")   begin known = 1; test_bus_errors();          finished = 1; end end

@@ -92,6 +92,7 @@ check-equivalence-faults: $(filter pcl_search_final anshan_pcl_final,$(EQUIV_STA
 # were held in fabric reset, and the change was made by ECO. The synthesis of
 # that RTL must not prove equal to the RTL, or the proof above could not have
 # seen the ECO.
+check-equivalence-base: EQUIV_TOP_HINTS = $(TOP_BASE)/synth_stages
 check-equivalence-base: $(TOP_BASE)/1_synth.v
 	@mkdir -p $(EQUIV_FAULTS)
 	$(call top_equivalence,$(EQUIV_FAULTS)/$(TOP)_base,$(TOP_BASE)/1_synth.v)

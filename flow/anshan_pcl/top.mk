@@ -121,11 +121,13 @@ $(eval $(call top_stage,15_eco_hold,$(TOP_FLOW)/eco_hold.tcl,$(TOP_BUILD)/14_eco
 $(eval $(call top_stage,15_1_eco_staging,$(TOP_FLOW)/eco_staging.tcl,$(TOP_BUILD)/15_eco_hold.odb,$(TOP_BUILD)/15_eco_hold.spef $(FLOW_COMMON)/eco.tcl,ss ff))
 $(eval $(call top_stage,16_final,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/15_1_eco_staging.odb,,ss))
 
+# The final layout comes with the synthesis of the RTL itself, with which
+# sign-off and the proofs compare its netlist.
 anshan_pcl_floorplan: $(TOP_BUILD)/4_pdn.odb
 anshan_pcl_place: $(TOP_BUILD)/10_detail_place.odb
 anshan_pcl_cts: $(TOP_BUILD)/11_cts.odb
 anshan_pcl_route: $(TOP_BUILD)/13_detail_route.odb
-anshan_pcl_final: $(TOP_BUILD)/16_final.odb $(TOP_BUILD)/16_final.gds
+anshan_pcl_final: $(TOP_BUILD)/16_final.odb $(TOP_BUILD)/16_final.gds $(TOP_BUILD)/1_synth.v
 
 # -----------------------------------------------------------------------------
 # GDS

@@ -67,9 +67,13 @@ check-equivalence: check-equivalence-part check-equivalence-top
 # In the partition, the first three-input AND whose output reaches a memory
 # pin through buffers becomes an OR of the same size. The top has no AND in
 # front of its boxes, so there the first two-input AND that reaches an output
-# port through buffers is changed. Each proof has to find the difference, not
-# merely give no answer.
+# port through buffers is changed. Each proof has to find the difference: not
+# equal, or no answer that names a point that differs. The second came in a
+# CI run on a loaded machine, where the partition's search for a differing
+# trace from power-up ran short and the registers that the change touches
+# found no partner. An answer without a differing point fails this check.
 EQUIV_FAULTS := $(EQUIV_BUILD)/faults
+EQUIV_FOUND   = "^FAIL    $(1)_equivalence +(not equal|no answer .* differs)"
 
 check-equivalence-faults: $(filter pcl_search_final anshan_pcl_final,$(EQUIV_STAGES))
 	@mkdir -p $(EQUIV_FAULTS)
@@ -77,12 +81,12 @@ check-equivalence-faults: $(filter pcl_search_final anshan_pcl_final,$(EQUIV_STA
 	$(call part_equivalence,$(EQUIV_FAULTS)/$(PART)_or_gate,$(EQUIV_FAULTS)/$(PART)_or_gate.v)
 	! python3 checks/equivalence.py --level $(PART) --result $(EQUIV_FAULTS)/$(PART)_or_gate/result.txt \
 	    --pending /dev/null > $(EQUIV_FAULTS)/$(PART)_or_gate.log
-	grep -q "^FAIL    $(PART)_equivalence .*not equal" $(EQUIV_FAULTS)/$(PART)_or_gate.log
+	grep -Eq $(call EQUIV_FOUND,$(PART)) $(EQUIV_FAULTS)/$(PART)_or_gate.log
 	$(EQUIV_JOB) fault --netlist $(EQUIV_TOP_NETLIST) --inputs 2 --ports --out $(EQUIV_FAULTS)/$(TOP)_or_gate.v
 	$(call top_equivalence,$(EQUIV_FAULTS)/$(TOP)_or_gate,$(EQUIV_FAULTS)/$(TOP)_or_gate.v)
 	! python3 checks/equivalence.py --level $(TOP) --result $(EQUIV_FAULTS)/$(TOP)_or_gate/result.txt \
 	    --pending /dev/null > $(EQUIV_FAULTS)/$(TOP)_or_gate.log
-	grep -q "^FAIL    $(TOP)_equivalence .*not equal" $(EQUIV_FAULTS)/$(TOP)_or_gate.log
+	grep -Eq $(call EQUIV_FOUND,$(TOP)) $(EQUIV_FAULTS)/$(TOP)_or_gate.log
 	@echo "equivalence: the changed gates were found"
 
 # -----------------------------------------------------------------------------
@@ -98,5 +102,5 @@ check-equivalence-base: $(TOP_BASE)/1_synth.v
 	$(call top_equivalence,$(EQUIV_FAULTS)/$(TOP)_base,$(TOP_BASE)/1_synth.v)
 	! python3 checks/equivalence.py --level $(TOP) --result $(EQUIV_FAULTS)/$(TOP)_base/result.txt \
 	    --pending /dev/null > $(EQUIV_FAULTS)/$(TOP)_base.log
-	grep -Eq "^FAIL    $(TOP)_equivalence +(not equal|no answer)" $(EQUIV_FAULTS)/$(TOP)_base.log
+	grep -Eq $(call EQUIV_FOUND,$(TOP)) $(EQUIV_FAULTS)/$(TOP)_base.log
 	@echo "equivalence: the netlist before the ECO differs from the RTL"

@@ -31,8 +31,9 @@ Spare bit of the rule word  ignored                             a TCP rule with 
                                                                 section 12)
 Partition layout            run P10                             revision 1 with an ECO of 8 flops
                                                                 and 40 gates, no cell moved (E1)
-Top layout                  run T11                             T11, with the revision-2
-                                                                partition in its GDS
+Top layout                  run E2: layout T11 with an ECO of   E2, with the revision-2
+                            2 gates in the AHB-Lite slave, no   partition in its GDS
+                            cell moved
 Pins, outline, LEF          as below                            equal to revision 1
 Timing views                from the final stage                written anew from the ECO layout
 Sign-off                    see section 10                      see section 10
@@ -121,18 +122,17 @@ need only core_clk, and reads and staging writes only fabric_clk. From the
 fall of fabric_rst_n to the end of the second cycle after the slave leaves
 reset, the bus must not select the slave with IDLE or BUSY, which would get
 the post-reset response rather than the zero-wait OKAY (*Anshan-PCL
-Interface*, section 3.5). At
-power up both resets must be asserted together. A core reset alone leaves the
-AHB slave running, and a fabric reset alone leaves lookups running. After a
-core reset software must write the root registers and the default action
-again, while the other tables keep their contents.
+Interface*, section 3.5). At power up both resets must be asserted together. A
+core reset alone leaves the AHB slave running, and a fabric reset alone leaves
+lookups running. After a core reset software must write the root registers and
+the default action again, while the other tables keep their contents.
 
 6 Test
 ======
 
 The chip's test controller drives scan_en, test_mode and the 17 scan chains of
-each copy (*Anshan-PCL Specification*, section 8). The chains of T11 are
-listed below.
+each copy (*Anshan-PCL Specification*, section 8). The chains of T11, which
+the ECO of E2 left as they were, are listed below.
 
 =====================  ==========  ==========================  ==============
 Chain                  Clock       Ports                       Flops
@@ -155,16 +155,16 @@ The block is fed from flip-chip bumps at a 50 um pitch for each rail over its
 whole area. Its supply pins are the M9 straps under the bumps, and
 ``signoff/anshan_pcl.bumps.toml`` lists the feed point of every bump that its
 IR analysis assumes, so the top's share of the IR-drop limit holds only with
-every bump present. On the workload a partition takes 142.6 mW (run S20) and
-the whole block 599.1 mW (S21), each memory at the power of its Liberty view
+every bump present. On the workload a partition takes 142.6 mW (run S24) and
+the whole block 599.1 mW (S25), each memory at the power of its Liberty view
 on the workload (specification, section 13.9): about 4.03 mW per bank, 129.0
 mW of each partition's power and 16.1 mW of the top's.
 
 The drop per rail, stacked across the levels, is shown below, from the
-sign-off runs of both levels (partition S20, top S21 on T11) and from the
+sign-off runs of both levels (partition S24, top S25 on E2) and from the
 partition's run with the top's own check, which spreads each partition's
 current over its area and takes the top's cells and banks at their power in
-S21's workload run.
+S25's workload run.
 
 ======  ==========  ==================  ======  ==================  =====  =====
 Rail    Partition   Top, sign-off       Sum     Top, own check      Sum    Limit
@@ -173,9 +173,9 @@ VDD     0.609%      1.465%              2.075%  0.76%               1.37%  3%
 VSS     0.689%      1.590%              2.280%  0.78%               1.47%  3%
 ======  ==========  ==================  ======  ==================  =====  =====
 
-Revision 2 reads the same: its partition takes 142.6 mW (S22) and drops
-0.609% and 0.689%, its top 599.1 mW with 1.465% and 1.590% (S23), and the
-own check with revision 2's partition LEF and the power of S22 and S23
+Revision 2 reads the same: its partition takes 142.6 mW (S26) and drops
+0.609% and 0.689%, its top 599.1 mW with 1.465% and 1.590% (S27), and the
+own check with revision 2's partition LEF and the power of S26 and S27
 gives 0.76% VDD and 0.78% VSS.
 
 Each sum adds two worst points that lie in different places, so it is an
@@ -209,7 +209,7 @@ File                         Contents
 the commit that the views were collected at, whether the tree had
 uncommitted changes, and each level's workload power from its last recorded
 whole sign-off run (``runs/signoff.csv``: 142.6 mW a partition and 599.1 mW
-the block at revision 1, from S20 to S23); the drop by rail is in section 7.
+the block at revision 1, from S24 to S27); the drop by rail is in section 7.
 
 The top's LEF and timing models are written as the partition's are, from the
 final stage, with one corner loaded in each session and from the constraints
@@ -266,16 +266,17 @@ same table with its commits.
 ==============  ==========  ======================  ==========================================
 Level           Revision    Whole sign-off runs     Verdict
 ==============  ==========  ======================  ==========================================
-pcl_search      1           S20                     SIGNOFF PASS
-anshan_pcl      1           S21 (T11)               SIGNOFF PASS
-pcl_search      2           S22                     SIGNOFF PASS
-anshan_pcl      2           S23 (T11)               SIGNOFF PASS
+pcl_search      1           S24 (P10)               SIGNOFF PASS
+anshan_pcl      1           S25 (E2)                SIGNOFF PASS
+pcl_search      2           S26 (E1)                SIGNOFF PASS
+anshan_pcl      2           S27 (E2)                SIGNOFF PASS
 ==============  ==========  ======================  ==========================================
 
-S20 to S23 ran on the specification's corrected limits, with each memory at
-its Liberty power (section 7), from one ``make`` run in a clean clone with
-an empty build folder; the layouts are byte for byte those of release 1.0,
-whose runs S15 to S19 were made on the earlier limits and left the top open
-on static IR drop. Release 1.1, the run of ``make signoff`` with
+S24 to S27 ran from one ``make`` run in a clean clone with an empty build
+folder, on the top E2, in which the AHB-Lite slave's staging and read-data
+loads are held at the edge at which its reset asserts (section 2). The
+partitions' layouts are byte for byte those of release 1.0, whose runs S15
+to S19 were made on earlier limits and left the top open on static IR drop.
+Release 1.1, the run of ``make signoff`` with
 ``--release`` on which the block counts as signed off, has not been made
 yet.

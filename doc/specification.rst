@@ -43,8 +43,8 @@ At LANES = 8 a partition contains 32 macros and the design 132. The first
 estimate was 66,000 instances per partition and 30,000 at the top, about
 290,000 in all. At LANES = 8, the largest accepted setting, the first
 synthesis gave 33,694 cells per partition and 25,913 at the top; the
-synthesis that sign-off judges gives 33,673 and 27,505 (whole runs S20 and
-S21). The final layouts hold 44,037 standard cells per partition and 34,563
+synthesis that sign-off judges gives 33,673 and 27,234 (whole runs S24 and
+S25). The final layouts hold 44,037 standard cells per partition and 34,565
 at the top, fillers, taps and decaps aside, so the design holds about
 211,000 placed cells. Nothing was added or cut to reach a size. The planned cell
 counts of the limits are twice the first synthesis, 68,000 per partition and
@@ -1090,23 +1090,23 @@ so the 256x128 and 2048x39 banks stand at or above their figures, and the
 
 .. include:: macro_power.inc
 
-Measured on this condition, a partition takes 142.6 mW (run S20), of which
+Measured on this condition, a partition takes 142.6 mW (run S24), of which
 129.0 mW is its 32 banks, about 1.9 W/mm², and its own grid drops 0.61% on
 VDD and 0.69% on VSS from its M6 pins; the worst points are clock leaf
 buffers, whose drop is mostly their own current, so the memories' power
-barely moves it. The whole block takes 599.1 mW (S21). The
+barely moves it. The whole block takes 599.1 mW (S25). The
 sign-off analysis of the top powers each partition as one block and draws
 its current (203.8 mA) through one node on each of its 47 M6 supply pins,
 on the partition's centre line, so the top's M8 carries it sideways to the
 nearest bump column. With M8 and M9 as wide as the layers allow, that model
-drops 1.47% on VDD and 1.59% on VSS at the top (S21), within 2.25%. The
+drops 1.47% on VDD and 1.59% on VSS at the top (S25), within 2.25%. The
 project's own check draws each partition's current over its area, as a
 partition draws it, and takes the top's cells and banks at their power in
 the sign-off power run on the workload. It reads 0.76% and 0.78% at the
 top. The stacked figures are shown below, from sign-off at both levels and
 from the partition's sign-off figure with the top's own check (partition:
-run S20; top: run S21 and the own check on layout T11). Revision 2 gives
-the same figures (S22, S23).
+run S24; top: run S25 and the own check on layout E2). Revision 2 gives
+the same figures (S26, S27).
 
 ======  =========  =============  ======  ==============  ======  =====
 Rail    Partition  Top, sign-off  Sum     Top, own check  Sum     Limit

@@ -41,6 +41,7 @@ T9     a2fc209  anshan_pcl  GDS              +4.0     0          +3.4    0      
 T10    e4591c7  anshan_pcl  GDS              +2.2     0          +3.1    0         0      see record
 E1     28d9f2a  pcl_search  ECO (rev. 2)     +3.4     0          +5.1    0         0      +48 cells
 T11    c5f35e6  anshan_pcl  GDS              +4.7     0          +4.8    0         0      see record
+E2     30c40b4  anshan_pcl  ECO (slave)      +4.8     0          +4.8    0         0      +2 cells
 =====  =======  ==========  ===============  =======  =========  ======  ========  =====  ============
 
 From P4 on, WNS is read with SS alone in the final stage, as sign-off reads
@@ -79,6 +80,9 @@ Records:
 * ``s20_memory_power.rst``: memory power at the Liberty views alone, whole
   runs S20 to S23 with ``--record``, IR drop before and after, and the
   stacked drop.
+* ``e2_staging_eco.rst``: the AHB-Lite slave's staging and read-data loads
+  held at its reset edge, as an ECO on the routed top T11 that both
+  revisions take, and the whole runs S24 to S27 on it.
 
 The function checks of the sign-off command were run as shown below.
 
@@ -156,4 +160,16 @@ S22    ac26bfe  pcl_search  E1      SIGNOFF PASS (revision 2): 29 passed; 142.6 
 S23    ac26bfe  anshan_pcl  T11+E1  SIGNOFF PASS (revision 2): 30 passed; 599.1 mW, IR
                                     1.465% / 1.590%; levels on S22; other figures
                                     those of S19; --record
+S24    745cf29  pcl_search  P10     SIGNOFF PASS: 28 passed; the figures of S20 (bench
+                                    with the staging sweep in fabric_reset); --record
+S25    745cf29  anshan_pcl  E2      SIGNOFF PASS: 30 passed, frozen among them (2 cells
+                                    added, none moved, 5 nets rerouted); setup +5.2 ps,
+                                    hold +2.9 ps, 599.1 mW, IR 1.465% / 1.590%, synth
+                                    27,234 cells, mutants 30 of 30 and 17 of 20;
+                                    --record
+S26    745cf29  pcl_search  E1      SIGNOFF PASS (revision 2): 29 passed; the figures of
+                                    S22; --record
+S27    745cf29  anshan_pcl  E2+E1   SIGNOFF PASS (revision 2): 30 passed; levels on S26;
+                                    the figures of S25 but mutants 29 of 30 and 17 of
+                                    20; --record
 =====  =======  ==========  ======  ====================================================

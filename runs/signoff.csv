@@ -4,7 +4,7 @@ anshan_pcl,bench_r1_lookups_per_kcycle,1000
 anshan_pcl,bench_r2_lookups_per_kcycle,500
 anshan_pcl,bench_traffic_end_ns,11447
 anshan_pcl,bench_traffic_start_ns,10119
-anshan_pcl,cell_area_um2,7738.52
+anshan_pcl,cell_area_um2,7738.82
 anshan_pcl,core_area_um2,378230
 anshan_pcl,die_area_um2,378230
 anshan_pcl,excepted_endpoints,1990
@@ -13,16 +13,16 @@ anshan_pcl,hold_slack_ns,0.002931
 anshan_pcl,max_delays_ns,4.94
 anshan_pcl,period_ns,0.69
 anshan_pcl,power_mw,599.113
-anshan_pcl,setup_slack_ns,0.005316
-anshan_pcl,synth_cells,27505
+anshan_pcl,setup_slack_ns,0.005222
+anshan_pcl,synth_cells,27234
 anshan_pcl,timed_endpoints,65304
-anshan_pcl,wire_length_um,444932
+anshan_pcl,wire_length_um,444937
 anshan_pcl-r2,bench_r1_latency_cycles,34
 anshan_pcl-r2,bench_r1_lookups_per_kcycle,1000
 anshan_pcl-r2,bench_r2_lookups_per_kcycle,500
 anshan_pcl-r2,bench_traffic_end_ns,11447
 anshan_pcl-r2,bench_traffic_start_ns,10119
-anshan_pcl-r2,cell_area_um2,7738.52
+anshan_pcl-r2,cell_area_um2,7738.82
 anshan_pcl-r2,core_area_um2,378230
 anshan_pcl-r2,die_area_um2,378230
 anshan_pcl-r2,excepted_endpoints,1990
@@ -31,10 +31,10 @@ anshan_pcl-r2,hold_slack_ns,0.002931
 anshan_pcl-r2,max_delays_ns,4.94
 anshan_pcl-r2,period_ns,0.69
 anshan_pcl-r2,power_mw,599.13
-anshan_pcl-r2,setup_slack_ns,0.005316
-anshan_pcl-r2,synth_cells,27505
+anshan_pcl-r2,setup_slack_ns,0.005222
+anshan_pcl-r2,synth_cells,27234
 anshan_pcl-r2,timed_endpoints,65304
-anshan_pcl-r2,wire_length_um,444932
+anshan_pcl-r2,wire_length_um,444937
 pcl_search,bench_r1_latency_cycles,34
 pcl_search,bench_r1_lookups_per_kcycle,1000
 pcl_search,bench_r2_lookups_per_kcycle,500

@@ -21,28 +21,32 @@ with its action banks) and both routed layouts.
 
 ## Status
 
-The specification's limits were corrected after release 1.0: each memory is
-now taken at the power of its own Liberty view on the workload, where the
-limits of 1.0 added the specification's IR figures on top of it
-(specification, section 13.9; `runs/s20_memory_power.rst`). On the corrected
-limits every level and revision was judged again by a whole run of the
-sign-off command, S20 to S23, all four from one `make` run at commit ac26bfe
-in a clean clone with an empty build folder, with `--record`
-(`runs/signoff.csv`). The layouts are byte for byte those of release 1.0.
+After the runs S20 to S23 the AHB-Lite slave was mended: a staging write
+that a fabric reset cut ended with ERROR but still loaded its register. The
+mend was made on the routed top by ECO, layout E2, which is T11 with two
+gates added and no cell moved, and both revisions take it
+(`runs/e2_staging_eco.rst`). Every level and revision was then judged again
+by a whole run of the sign-off command, S24 to S27, all four from one `make`
+run at commit 745cf29 in a clean clone with an empty build folder, with
+`--record` (`runs/signoff.csv`). The synthesis of the top's RTL, which the
+top's runs read, was built by its own make rule in that clone before S25,
+because at 745cf29 no target of the runs asked for it; 937d6a4 adds the
+prerequisite. The partitions' layouts are byte for byte those of release
+1.0.
 
-| Level | Revision | Layout | Whole run, commit | Verdict | Release 1.0 run (old limits) |
+| Level | Revision | Layout | Whole run, commit | Verdict | Run before the mend |
 |---|---|---|---|---|---|
-| `pcl_search` | 1 | P10 | S20, ac26bfe | SIGNOFF PASS, 28 passed | S15: SIGNOFF PASS |
-| `anshan_pcl` | 1 | T11 | S21, ac26bfe | SIGNOFF PASS, 29 passed | S16: SIGNOFF OPEN on ir |
-| `pcl_search` | 2 | E1 | S22, ac26bfe | SIGNOFF PASS, 29 passed | S18: SIGNOFF PASS |
-| `anshan_pcl` | 2 | T11 with E1 | S23, ac26bfe | SIGNOFF PASS, 30 passed | S19: SIGNOFF OPEN on ir |
+| `pcl_search` | 1 | P10 | S24, 745cf29 | SIGNOFF PASS, 28 passed | S20: SIGNOFF PASS |
+| `anshan_pcl` | 1 | E2 | S25, 745cf29 | SIGNOFF PASS, 30 passed (frozen among them) | S21: SIGNOFF PASS |
+| `pcl_search` | 2 | E1 | S26, 745cf29 | SIGNOFF PASS, 29 passed (frozen among them) | S22: SIGNOFF PASS |
+| `anshan_pcl` | 2 | E2 with E1 | S27, 745cf29 | SIGNOFF PASS, 30 passed (levels on S26) | S23: SIGNOFF PASS |
 
 Every level and revision gave SIGNOFF PASS in its own whole run. The design
 counts as signed off only when every level and revision gives SIGNOFF PASS
 in one run of `make signoff` from a clean clone with an empty build folder,
 with `--release`: that is release 1.1, which has not been run yet (see
-Open). Release 1.0 below is the release on the old limits, with the top
-open on IR drop.
+Open). Release 1.0 below is the release on the old limits, with the top open
+on IR drop and the slave not yet mended.
 
 ## Release 1.0
 
@@ -95,51 +99,54 @@ off.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 690 ps at SS, setup, partition | +5.9 ps (sign-off, every mode and corner); revision 2 +7.3 ps | S20 and S22 on P10 and E1, ac26bfe |
-| Hold at FF, partition | +1.3 ps (sign-off), both revisions | S20 and S22, ac26bfe |
-| Core clock 690 ps at SS, top | +5.3 ps (sign-off, every mode and corner), both revisions | S21 and S23 on T11, ac26bfe |
-| Hold at FF, top | +2.9 ps (SRAM address pin; key inputs +3.8 ps) (sign-off), both revisions | S21 and S23 on T11, ac26bfe |
-| Fabric clock 1250 ps, AHB 600 ps each way | met at the top (sign-off) | S21 on T11, ac26bfe |
-| Port registers within 5% of the period of the mean clock arrival, top | 13.9 ps from the mean at worst in mode func, 21.4 ps in shift (sign-off, limit 34.5 ps) | S21 on T11, ac26bfe |
-| Flat timing across the levels | met at every mode and corner: +2.6 ps setup (func SS), +5.3 ps hold (func FF); revision 2: +4.8 and +5.3 ps | own check on P10 and T11, d720179 |
-| Round-one lookups per 1000 cycles >= 1000 | 1000 | S20, S21, bench run `+test=workload` |
-| Round-two lookups per 1000 cycles >= 500 | 500 | S20, S21, bench run `+test=workload` |
-| Round-one latency <= 36 cycles | 34 cycles | S20, S21, bench run `+test=workload` |
-| Outline at RTL freeze, partition <= 73,150 um² | 73,106.6 um² (286.524 x 255.15 um) | S20 |
-| Outline at RTL freeze, top <= 378,300 um² | 378,229.9 um² (1,376.08 x 274.86 um) | S21 |
+| Core clock 690 ps at SS, setup, partition | +5.9 ps (sign-off, every mode and corner); revision 2 +7.3 ps | S24 and S26 on P10 and E1, 745cf29 |
+| Hold at FF, partition | +1.3 ps (sign-off), both revisions | S24 and S26, 745cf29 |
+| Core clock 690 ps at SS, top | +5.2 ps (sign-off, every mode and corner; +5.3 on T11 before the ECO), both revisions | S25 and S27 on E2, 745cf29 |
+| Hold at FF, top | +2.9 ps (SRAM address pin) (sign-off), both revisions | S25 and S27 on E2, 745cf29 |
+| Fabric clock 1250 ps, AHB 600 ps each way | met at the top (sign-off) | S25 on E2, 745cf29 |
+| Port registers within 5% of the period of the mean clock arrival, top | 13.9 ps from the mean at worst in mode func, 21.4 ps in shift (sign-off, limit 34.5 ps) | S25 on E2, 745cf29 |
+| Flat timing across the levels | met at every mode and corner: +2.6 ps setup (func SS), +5.3 ps hold (func FF); revision 2: +4.8 and +5.3 ps | own check on P10 and E2, 745cf29 |
+| Round-one lookups per 1000 cycles >= 1000 | 1000 | S24, S25, bench run `+test=workload` |
+| Round-two lookups per 1000 cycles >= 500 | 500 | S24, S25, bench run `+test=workload` |
+| Round-one latency <= 36 cycles | 34 cycles | S24, S25, bench run `+test=workload` |
+| Outline at RTL freeze, partition <= 73,150 um² | 73,106.6 um² (286.524 x 255.15 um) | S24 |
+| Outline at RTL freeze, top <= 378,300 um² | 378,229.9 um² (1,376.08 x 274.86 um) | S25 |
 | Utilization 62% in the partition | 61.7% (cells, taps and macros over the core) | S11 on P10 |
 | Channels between partitions <= 10 um | 9.97 um | T11 |
 | Outline 5:1 | 1376.1 x 274.9 um (5.01) | T11 |
-| SLVT <= 28% of cells | 8.9% partition, 1.3% top | P10, T11 |
+| SLVT <= 28% of cells | 8.9% partition, 1.3% top (E2 adds two regular-threshold cells) | P10, T11 |
 | Zero global-route overflow in the macro channels | 0 in 31 partition channels, 0 in 7 top channels | P10, T11 |
 | Every macro pin reached by the router | 7,504 of 7,504 (partition), 4,372 of 4,372 (top) | P10, T11 |
-| Power on the workload (no limit; memories at their Liberty power) | 142.6 mW a partition, 599.1 mW the block | S20, S21 |
-| Static IR drop 0.75% partition | 0.609% VDD, 0.689% VSS, both revisions | S20 and S22, ac26bfe |
-| Static IR drop 2.25% top, with bump feed points | sign-off 1.465% VDD, 1.590% VSS (the partitions drawn at one node a supply pin); own check with the partitions' current spread and the workload's cell and bank power 0.76% VDD, 0.78% VSS, at both revisions | S21 and S23 on T11, ac26bfe; own check on T11 |
-| Static IR drop 3% in all, stacked | sign-off at both levels 2.075% VDD and 2.280% VSS; partition's sign-off with the top's own check 1.37% VDD and 1.47% VSS | S20 and S21; own check on S21's power |
+| Power on the workload (no limit; memories at their Liberty power) | 142.6 mW a partition, 599.1 mW the block | S24, S25 |
+| Static IR drop 0.75% partition | 0.609% VDD, 0.689% VSS, both revisions | S24 and S26, 745cf29 |
+| Static IR drop 2.25% top, with bump feed points | sign-off 1.465% VDD, 1.590% VSS (the partitions drawn at one node a supply pin); own check with the partitions' current spread and the workload's cell and bank power 0.76% VDD, 0.78% VSS, at both revisions | S25 and S27 on E2, 745cf29; own check on E2 |
+| Static IR drop 3% in all, stacked | sign-off at both levels 2.075% VDD and 2.280% VSS; partition's sign-off with the top's own check 1.37% VDD and 1.47% VSS | S24 and S25; own check on S25's power |
 | Scan: 16 chains per partition, 17 at the top | shift simulation passes through all 16 and 17 chains | CI run, f491ebe |
 | No control output unknown after reset | passes at both levels and on the RTL | CI run, f491ebe |
 | Hold cells after the tree at most 10% (plan) | 6.9% of the partition's cells | CI run, f491ebe |
-| Netlist equal to the RTL | partition proved register by register; top proved with registers free | CI run, f491ebe |
+| Netlist equal to the RTL | partition proved register by register; top proved with registers free, and its netlist before the ECO shown not equal | own checks after S27, 745cf29 |
 | Revision 2: about 50 gates and up to 8 flops, up to 300 cells added or moved | 40 gates and 8 flops added, none moved | E1, 28d9f2a |
 | Revision 2: ECO equal to the patched RTL | proved register by register; sign-off equiv, rtl and frozen pass | E1, 28d9f2a; S13 |
 | Lane match setup slack >= 60 ps in revision 1 (plan) | 49.9 ps at the worst lane (missed); 20.9 ps after the ECO | E1 |
-| Mutants (85% of all, 70% of control) | partition 30 of 30 and 19 of 20 at both revisions; top 30 of 30 and 18 of 20 | S20, S21, S22 |
-| CI within 30 minutes (aim), 180 (limit) | 49 minutes from a clean clone with an empty HOME (55 at a50bc1d, while whole sign-off runs shared the machine; 111 at 967408d) | CI run, 71ab552 |
+| Staging write cut by a fabric reset ends with ERROR and leaves its register (interface, 3.1 and 3.5) | the bench's staging sweep passes 75 of 75 (12 of 75 failed before the mend); ECO of 2 gates, none moved, equal to the RTL; sign-off frozen and equiv pass | E2, 30c40b4; S25 and S27 |
+| Mutants (85% of all, 70% of control) | partition 30 of 30 and 19 of 20 at both revisions; top 30 of 30 and 17 of 20, revision 2's top 29 of 30 and 17 of 20 (survivors in `tb/README.rst`, section 5) | S24 to S27 |
+| CI within 30 minutes (aim), 180 (limit) | 74 minutes from a clean clone with an empty HOME at 938259c, at low priority beside the whole runs S25 to S27; 49 minutes at 71ab552 with the machine to itself | CI runs, 938259c and 71ab552 |
 
 Run names refer to `runs/README.rst`, which gives the stage, slack, overflow,
 router markers and area of each run, with a record of each. P and T are
-layout runs of the partition and the top, E the ECO of revision 2, and S
-whole sign-off runs.
+layout runs of the partition and the top, E the ECOs on routed layouts (E1
+revision 2 of the partition, E2 the top's slave), and S whole sign-off
+runs.
 
 ### Size
 
 At LANES = 8, the largest accepted setting, the sign-off command's size
-check reads 33,673 synthesized cells per partition and 27,505 at the top
-(S20 and S21, as in S15 and S16); the first synthesis gave 33,694 and
-25,913 (runs P1 and T1). The final layouts hold 44,037 standard cells per
-partition and 34,563 at the top, not counting fillers, taps and decaps
-(layouts P10 and T11, counted in the final DEF that S20 and S21 judged),
+check reads 33,673 synthesized cells per partition and 27,234 at the top
+(S24 and S25; the top's synthesis of the RTL before the slave's mend gave
+27,505 in S21); the first synthesis gave 33,694 and 25,913 (runs P1 and
+T1). The final layouts hold 44,037 standard cells per partition and 34,565
+at the top, not counting fillers, taps and decaps (layouts P10 and E2,
+counted in the final DEF that S24 and S25 judged),
 about 211,000 in all, against the first estimate of 290,000 (66,000 a
 partition and 30,000 at the top); at placement in P2 and T2 they were
 43,274 and 29,926. Nothing was added or cut to reach a size. The
@@ -173,7 +180,7 @@ pitch with 9.97 um channels, between the west and east regions.
 - RTL of both levels (`rtl/`) and the self-checking top-level testbench
   (`tb/`): all eleven bench runs pass at both levels; coverage is 100% of
   lines and branches at both levels; mutants: partition 30 of 30 and 19 of
-  20 (S20), top 30 of 30 and 18 of 20 (S21). The compares run sweeps every prefix
+  20 (S24), top 30 of 30 and 17 of 20 (S25). The compares run sweeps every prefix
   length in every lane and sets keys under each threshold bit, which caught
   the two prefix-length count survivors.
 - Constraints of both levels and both modes (`constraints/`), with every
@@ -184,7 +191,7 @@ pitch with 9.97 um channels, between the west and east regions.
   partition's LEF and timing views, one corner a session. The GDS stream
   writes no timestamps, so a new checkout gives the files that sign-off
   judged.
-- The search partition: SIGNOFF PASS (S20; S11 on the limits of 1.0),
+- The search partition: SIGNOFF PASS (S24, as S20; S11 on the limits of 1.0),
   with setup and hold met at every mode and corner, clocks, electrical
   limits, IR drop, power, DRC, LVS, routing, equivalence, RTL match,
   crossings, gate simulation, coverage, mutants and the outline goal.
@@ -193,16 +200,17 @@ pitch with 9.97 um channels, between the west and east regions.
   register on the routed wires, the partitions' registers balanced to the
   top's mean on the routed wires, and a second hold round. Flat timing
   across both levels is met at every mode and corner at both revisions.
-- The top: SIGNOFF PASS in S21 (29 passed), among them setup and hold at
-  every mode and corner, the port registers' clock skew, electrical limits,
-  static IR drop (1.465% VDD, 1.590% VSS against 2.25%), DRC, LVS, power,
-  equivalence, RTL match, gate simulation, levels and the outline goal.
-  Revision 2's top: SIGNOFF PASS in S23 (30 passed, levels on S22,
-  frozen with no change), with the figures of S21.
+- The top E2: SIGNOFF PASS in S25 (30 passed), among them setup and hold
+  at every mode and corner, the port registers' clock skew, electrical
+  limits, static IR drop (1.465% VDD, 1.590% VSS against 2.25%), DRC, LVS,
+  power, equivalence, RTL match, frozen against the routed T11, gate
+  simulation, levels and the outline goal. Revision 2's top:
+  SIGNOFF PASS in S27 (30 passed, levels on S26, frozen with no change
+  against E2's netlist), with the figures of S25.
 - Memory power as the specification states it: each bank at its Liberty
   power on the workload, 4.03 mW, at or above the specification's 3.5, 1.5
   and 4 mW (specification, section 13.9, with the table of every bank type
-  from S20 to S23); the limits no longer add those figures on top, and the
+  from S24 to S27); the limits no longer add those figures on top, and the
   IR own check takes the action banks at their run power.
 - Revision 2 of the partition (`eco/`, `flow/pcl_search_r2/`, run E1): the
   RTL patch, the ECO on the routed database (8 flops and 40 gates, no cell
@@ -214,8 +222,9 @@ pitch with 9.97 um channels, between the west and east regions.
   is signed off again in S13 (SIGNOFF PASS, frozen with 48 cells added and
   none moved; setup +7.3 ps, hold +1.3 ps), on the reproducible GDS, in
   the release run S18 with the current bench (mutants 30 of 30, where S13's
-  stale patched bench read 28 of 30; `runs/release_1_0.rst`), and in S22 on
-  the corrected limits (SIGNOFF PASS, 142.6 mW).
+  stale patched bench read 28 of 30; `runs/release_1_0.rst`), in S22 on
+  the corrected limits (SIGNOFF PASS, 142.6 mW), and in S26 with the
+  mended slave's bench (SIGNOFF PASS, the figures of S22).
 - Hand-off (`make handoff`, `flow/handoff.mk`): both revisions and both
   levels, each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
   stand-alone constraints by mode and corner, and a manifest. The top has
@@ -231,7 +240,18 @@ pitch with 9.97 um channels, between the west and east regions.
   of equivalence to its RTL (the partition's register by register, the top's
   with registers free).
 - CI runs the layout chain, the two levels' mutant checks and the rest side
-  by side (`make -j 4`), in 49 minutes at 71ab552 (55 at a50bc1d, 111 at 967408d).
+  by side (`make -j 4`), in 49 minutes at 71ab552 and 74 at 938259c beside
+  whole sign-off runs (111 at 967408d).
+- The AHB-Lite slave's staging and read-data loads held at the edge at
+  which its reset asserts (E2, `runs/e2_staging_eco.rst`): a staging write
+  that a fabric reset cuts ends with ERROR and leaves its register. The
+  bench's staging sweep, which ends the `fabric_reset` run, failed 12 of 75
+  cases before the mend and passes after it. The mend was made on the
+  routed top by ECO: two AND2x4 gates beside the enables' drivers, five nets
+  routed again, no cell moved, no router marker; the final netlist is
+  proved equal to the RTL, the netlist before the ECO is shown not equal,
+  and sign-off's frozen check compares E2 with the routed T11. Both
+  revisions' tops were signed off again on it (S25, S27).
 - Release 1.0: `make signoff` from a clean clone with an empty build folder
   rebuilt all four layouts byte for byte and gave the verdicts and figures of
   the closure runs (S15 to S19, `runs/release_1_0.rst`); the hand-off was
@@ -240,22 +260,22 @@ pitch with 9.97 um channels, between the west and east regions.
 ## Open
 
 - Release 1.1: `make signoff` from a clean clone with an empty build folder
-  and `--release`, on the corrected limits, has not been run. S20 to S23 ran
-  from a clean clone with an empty build folder, but with `--record` and
-  without the own checks in the same make run (they ran after it in the same
-  clone, and in CI).
+  and `--release` has not been run. S24 to S27 ran from a clean clone with
+  an empty build folder, but with `--record` and without the own checks in
+  the same make run (they ran after it in the same clone, and in CI).
 - Revision 2: the top of revision 2 takes the routed top of revision 1 whole,
   so its [frozen] table can only compare netlists: the check refuses a start
   DEF equal to the final one, and cannot read revision 1's database (a newer
   schema than its reader).
-- The key inputs are the top's tightest paths, with 3.8 to 5.3 ps at both
-  ends in sign-off (T11). Clock-gating the two key entries would take their
+- The key inputs are the top's tightest paths, with 3.8 ps of hold (S21)
+  and 5.2 ps of setup (S25) in sign-off. Clock-gating the two key entries would take their
   enable mux off the port path and widen the window by about 15 ps; it was
   not made, because it reopens the top's RTL (`runs/t11_top_port_paths.rst`).
 - Revision 1's lane match path keeps 49.9 to 94.2 ps of setup at SS, under
   the plan's 60 ps on lanes 0, 1 and 4 (`runs/e1_spare_bit_eco.rst`).
-- Mutant survivors: the lane-reset terms, which no port can show
-  (`tb/README.rst`, section 5).
+- Mutant survivors: the lane-reset terms and the read-data load enable of
+  the AHB-Lite slave stuck at 1, which no port shows in a cycle that the
+  interface defines (`tb/README.rst`, section 5).
 - The top's sign-off IR analysis still draws each partition's current
   through one node on each of its 47 M6 supply pins, on its centre line
   (`runs/ir_stack.rst`); it is within 2.25% now that the memories are taken
@@ -272,9 +292,9 @@ in `tools/README.rst`; `tools/tools.mk` holds their command lines.
 |---|---|
 | `make pcl_search_final` | partition from RTL to GDS in `build/pcl_search` (`16_final.*`) |
 | `make pcl_search_abstract` | partition LEF and timing views, one corner a session |
-| `make anshan_pcl_final` | top from RTL to GDS in `build/anshan_pcl` |
+| `make anshan_pcl_final` | top to GDS in `build/anshan_pcl`: layout T11 from the RTL before the slave's mend (`eco/t11/rtl.patch` on a copy), then the mend by ECO on the routed database (stage `15_1_eco_staging`) |
 | `make pcl_search_r2` | revision 2 of the partition, the ECO on the routed partition, with its patched RTL and bench, netlist, GDS and views, in `build/pcl_search_r2` |
-| `make anshan_pcl_r2_final` | revision 2 of the top: revision 1's routed top streamed around the revision-2 partition, in `build/anshan_pcl_r2` |
+| `make anshan_pcl_r2_final` | revision 2 of the top: revision 1's routed top (E2) streamed around the revision-2 partition, in `build/anshan_pcl_r2` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone constraints of both levels and both revisions, in `build/handoff` with a manifest |
 | `make signoff` | every level and revision to GDS, the four whole sign-off runs one at a time in the order the levels check needs (`SIGNOFF_FLAGS` passes options such as `-j 8`), and the own checks (outside CI, about four hours) |
 | `make ci` | the test command (below) |
@@ -293,7 +313,8 @@ at full size to GDS, the early sign-off on each placed level and the
 sign-off command's placement, macro, grid and routing checks on each final
 layout, the flow reports (negative slack or router markers not in
 `signoff/pending` fail), the proof of each level's last netlist against its
-RTL, and the project's own checks with their fault cases. For revision 2 it
+RTL (and that the top's netlist before its ECO is not equal to it), and the
+project's own checks with their fault cases. For revision 2 it
 builds the ECO and the top around it, runs the function checks of both
 levels on the patched RTL and bench, the revision-2 bench run on both
 revisions' RTL, and the ECO's route, scan and equivalence checks with the
@@ -303,9 +324,9 @@ make starts the layout chain first, since it sets the run time, and the two
 levels' mutant checks beside it; every layout session keeps four threads,
 so a stage gives the same database as a build by hand. From a clean clone
 with an empty HOME it passed in 49 minutes at commit 71ab552, on this
-project's 15-core machine (55 minutes at a50bc1d, while the release's whole
-sign-off runs S18 and S19 shared it); one step at a time it had taken 111
-minutes at 967408d.
+project's 15-core machine with nothing beside it, and in 74 minutes at
+938259c at low priority beside the whole sign-off runs S25 to S27; one step
+at a time it had taken 111 minutes at 967408d.
 
 ### Tools needed
 
